@@ -21,20 +21,29 @@ foreach lib $libs {
 }
 
 # Read the RTL
-read_slang -D SYNTHESIS --top $design --compat=vcs --ignore-assertions {*}$rtl_files
+read_slang -D SYNTHESIS --top $design --compat=vcs --ignore-assertions --keep-hierarchy {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
-# Elaborate flat, with Booth multipliers and a Kogge-Stone carry chain
-set fast_arith [list -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $design -run :fine {*}$fast_arith
+# Map register arrays to flip-flops before synth can merge their ports.
+# Its memory pass would pack the entries of an array such as u_lane.info into wider words,
+# whose bits then carry the names of other entries and defeat the comparison with the RTL.
+memory_collect
+memory_map
+opt_clean
 
 # Keep the update's per-unit step copies apart.
 # They share one input, so opt_merge would fold them back into a single register that fans out to every shifter.
-memory_map
-opt_clean
 setattr -set keep 1 w:*step_unit* %ci1 t:\$dff %i
-synth -top $design -run fine: -noabc {*}$fast_arith
+
+# Keep each bank a module of its own through logic mapping.
+# In the flat design ABC maps the bank's 33-bit one-cycle add as a carry chain of MAJ cells (740 ps);
+# mapped on its own, the bank keeps the prefix form (614 ps at synthesis, runs/route-1.rst).
+setattr -mod -set keep_hierarchy 1 dpd_bank
+
+# Elaborate flat, with Booth multipliers and a Kogge-Stone carry chain
+set fast_arith [list -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -top $design -noabc {*}$fast_arith
 chformal -remove
 delete t:\$print
 
@@ -51,9 +60,8 @@ foreach cell $dont_use_cells {
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
-# Map logic for delay at the slow corner.
+# Map logic for delay at the slow corner, each bank on its own.
 # The speed script's mapping takes no delay target: runs at -D 600 and -D 904 gave the same netlist.
-# It maps the bank adders as carry chains in the flat design, which is the open setup miss of the bank add path.
 setundef -zero
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -65,6 +73,11 @@ foreach lib [corner_libs SS] {
     lappend lib_args -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $constraints -D $abc_target_ps
+
+# Flatten the banks into the top, so that every later stage and sign-off read one flat netlist
+setattr -mod -unset keep_hierarchy
+flatten
+select -assert-none t:dpd_*
 
 # Clean up and tie constants
 splitnets

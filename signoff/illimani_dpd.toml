@@ -8,7 +8,7 @@ out = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$out/synth.v"
 odb = "$out/$stage.odb"
 gds = "$out/final.gds"
 
