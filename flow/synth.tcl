@@ -39,7 +39,8 @@ setattr -set keep 1 w:*step_unit* %ci1 t:\$dff %i
 # Keep each bank a module of its own through logic mapping.
 # In the flat design ABC maps the bank's 33-bit one-cycle add as a carry chain of MAJ cells (740 ps);
 # mapped on its own, the bank keeps the prefix form (614 ps at synthesis, runs/route-1.rst).
-setattr -mod -set keep_hierarchy 1 dpd_bank
+setattr -mod -set keep_hierarchy 1 dpd_bank*
+select -assert-mod-count 4 A:keep_hierarchy
 
 # Elaborate flat, with Booth multipliers and a Kogge-Stone carry chain
 set fast_arith [list -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
