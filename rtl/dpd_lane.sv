@@ -414,10 +414,12 @@ module dpd_lane (
     for (int part = 0; part < 2; part++) begin
       z = band[7] ? z_hold[2 + part] : z_hold[part];
       rows = '0;
-      rows[0] = complex_rows[part][0][0];
-      rows[1] = complex_rows[part][0][1];
-      rows[2] = complex_rows[part][1][0];
-      rows[3] = complex_rows[part][1][1];
+      // Take the top three bits of each product as constants, ones in the sum row and zeros in the carry row.
+      // The Booth offset fixes them for every input and synthesis removes those flip-flops, so reading them would only add their power-up value.
+      rows[0] = {3'b111, complex_rows[part][0][0][32:0]};
+      rows[1] = {3'b000, complex_rows[part][0][1][32:0]};
+      rows[2] = {3'b111, complex_rows[part][1][0][32:0]};
+      rows[3] = {3'b000, complex_rows[part][1][1][32:0]};
       rows[4] = info[2].first ? (row_t'($signed(z)) << 14) | row_t'(1 << 13) : (band[7] ? sum_b[part][0] : sum_a[part][0]);
       rows[5] = info[2].first ? '0 : (band[7] ? sum_b[part][1] : sum_a[part][1]);
       sum_band[part] = compress(rows, 6);
