@@ -6,6 +6,31 @@ set_thread_count $threads
 read_db $out/global_place.odb
 source flow/timing.tcl
 read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# Buffer each scan output, which the stitching left on its chain's last flip-flop, whose output also feeds logic.
+# The net from the buffer to the port is kept out of repair, so that the buffer stays and the port is never driven by logic.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+foreach port [$block getBTerms] {
+    if {![string match {scan_out*} [$port getName]]} {
+        continue
+    }
+    set index [regsub -all {[^0-9]} [$port getName] {}]
+    set chain_net [$port getNet]
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+    set net [odb::dbNet_create $block scan_out_net_$index]
+    $port disconnect
+    $port connect $net
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $net
+    set box [$port getBBox]
+    set x [expr {max([$core_box xMin], min([$box xMin], [$core_box xMax] - [$port_buffer getWidth]))}]
+    set y [expr {max([$core_box yMin], min([$box yMin], [$core_box yMax] - [$port_buffer getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
