@@ -98,6 +98,31 @@ proc pick_source {inst root target} {
     return $best
 }
 
+# Return the clock arrival that an SRAM should meet.
+# A bank's table is written from its read and delta registers through the one-cycle add, and both registers sit behind
+# clock gates, whose branches arrive after the free ones. The table is clocked with them, at the mean arrival of the
+# bank's own word and delta_held registers, so that the add keeps its whole cycle. Its address and enables come from
+# free registers, which then gain the difference, and its read data goes only to the word register.
+# A capture macro is clocked at the mean arrival of the registers at the ports.
+proc sram_target {inst port} {
+    set bank [lindex [split [$inst getName] .] 0]
+    if {![regexp {^u_bank[0-9]+$} $bank]} {
+        return [mean_clock_arrival $port ss]
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells [list $bank.word* $bank.delta_held*]] -filter "direction == input"] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count != 256} {
+        error "found $count clock pins of the word and delta registers of $bank, expected 256"
+    }
+    return [expr {$sum / $count}]
+}
+
 # Put a buffer in the channel in front of each pin edge
 set targets [dict create]
 set buffers [dict create]
@@ -107,7 +132,7 @@ dict for {inst root} $macro_clocks {
     if {$port eq ""} {
         error "[$inst getName] is not clocked straight from a clock port"
     }
-    dict set targets $inst [mean_clock_arrival [$port getName] ss]
+    dict set targets $inst [sram_target $inst [$port getName]]
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set offset [expr {round(($macro_halo_um + 0.5) * $dbu)}]
@@ -144,15 +169,54 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 80
 detailed_placement
 estimate_parasitics -placement
+
+# Where the tree has no net late enough, put delay buffers ahead of the SRAM's own buffer, in two rounds:
+# the first by the estimated delay of one buffer, the second by what the first left
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_estimate 18.0
+set delay_index 0
+foreach round {1 2} {
+    set added 0
+    dict for {inst buffer} $buffers {
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        set short [expr {[dict get $targets $inst] - $arrival}]
+        set count [expr {int(floor($short / $delay_estimate + 0.3))}]
+        for {set step 0} {$step < $count} {incr step} {
+            set input [$buffer findITerm A]
+            set source [$input getNet]
+            set delay [odb::dbInst_create $block $delay_buffer clkdelay_sram_$delay_index]
+            set net [odb::dbNet_create $block clknet_sram_delay_$delay_index]
+            $net setSigType CLOCK
+            $input disconnect
+            [$delay findITerm A] connect $source
+            [$delay findITerm Y] connect $net
+            $input connect $net
+            lassign [$buffer getLocation] x y
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            incr delay_index
+            incr added
+        }
+        if {$count > 0} {
+            puts [format "cts: round %d, %s %.0f ps early, %d delay buffers added" $round [$inst getName] $short $count]
+        }
+    }
+    if {$added} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 foreach inst [dict keys $macro_clocks] {
     set pin [get_pins [$inst getName]/clk]
-    puts [format "cts: %s clock arrives at %.0f ps at SS" [$inst getName] [get_property $pin arrival_max_rise]]
+    puts [format "cts: %s clock arrives at %.0f ps at SS, target %.0f ps" [$inst getName] \
+              [get_property $pin arrival_max_rise] [dict get $targets $inst]]
 }
 puts "cts: before repair, setup [sta::worst_slack -max -scene ss] ps at SS,\
       hold [sta::worst_slack -min -scene ss] ps at SS and [sta::worst_slack -min -scene ff] ps at FF"
 
-# Repair setup at SS, then hold at both corners
-set hold_margin 10
+# Repair setup at SS, then hold at both corners.
+# A margin of 10 ps left 20 scan-input paths up to 8.9 ps short at FF with extracted parasitics (runs/signoff-1.rst).
+set hold_margin 25
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 
