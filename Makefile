@@ -22,7 +22,7 @@ LOGS := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
 
 # Flow stages and the files each one reads
-STAGES := synth floorplan pdn scan global_place place cts global_route fill detail_route final
+STAGES := synth floorplan pdn scan global_place place cts global_route fill detail_route eco final
 SETTINGS := flow/settings.tcl
 synth_inputs := $(RTL_FILES) flow/synth.tcl $(SETTINGS)
 floorplan_inputs := $(FLOW)/synth.v flow/floorplan.tcl $(SETTINGS)
@@ -34,9 +34,10 @@ cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/corners.tcl $(SETTINGS) constr
 global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
 fill_inputs := $(FLOW)/global_route.odb flow/fill.tcl $(SETTINGS)
 detail_route_inputs := $(FLOW)/fill.odb flow/detail_route.tcl $(SETTINGS)
-final_inputs := $(FLOW)/detail_route.odb flow/final.tcl $(SETTINGS)
+eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
+final_inputs := $(FLOW)/eco.odb flow/final.tcl $(SETTINGS)
 
-.PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan report-units clean-flow FORCE
+.PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan congestion-map report-units clean-flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -48,6 +49,7 @@ cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
 fill: $(FLOW)/fill.odb
 detail_route: $(FLOW)/detail_route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.gds
 gds: $(FLOW)/final.gds
 
@@ -69,7 +71,7 @@ define run_stage
 endef
 
 # Lines of each log kept in the stage's note under reports
-NOTE_LINES := worst slack|^tns|Design area|WNS|[Oo]verflow|^Total |GRT-0018|Number of violations|violations left|outline:|fill:|check_gds:|RSZ-00(34|36|38|39|40|43|46|51|59|62|64)
+NOTE_LINES := ^eco:|worst slack|^tns|Design area|WNS|[Oo]verflow|^Total |GRT-0018|Number of violations|violations left|outline:|fill:|check_gds:|RSZ-00(34|36|38|39|40|43|46|51|59|62|64)
 
 # Content stamps change only when the content of a stage's inputs changes
 $(FLOW)/%.stamp: $$($$*_inputs) FORCE
@@ -108,6 +110,9 @@ $(FLOW)/fill.odb: $(FLOW)/fill.stamp
 
 $(FLOW)/detail_route.odb: $(FLOW)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.stamp
+	$(call run_stage,eco,$(OPENROAD_RUN) flow/eco.tcl)
 
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(call run_stage,final,$(OPENROAD_RUN) flow/final.tcl)
@@ -160,14 +165,16 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 
 # Sign-off: every stage from a clean build to GDS and views, then the sign-off command and the project's own checks.
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
+# The run writes its figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan
+SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan congestion-map
+SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final views
 	@status=0; \
 	echo "signoff: running, log in $(FLOW)/logs/signoff.log"; \
-	$(SIGNOFF) run signoff/illimani_dpd.toml --out $(SIGNOFF_OUT) > $(FLOW)/logs/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/illimani_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(FLOW)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(FLOW)/logs/signoff.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
@@ -194,6 +201,11 @@ ci-checks: $(FLOW)/global_place.odb
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW)/place.odb
 	@DATABASE=$(FLOW)/place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|INFO|CHECKS)'
+
+# Congestion picture and track usage by layer of the routed database
+congestion-map: $(FLOW)/final.odb
+	DATABASE=$(FLOW)/final.odb IMAGE=$(REPORTS)/congestion.png REPORT=$(REPORTS)/congestion.txt \
+		$(OPENROAD) -python -no_init -exit scripts/congestion_map.py
 
 # Cells by unit and floorplan region on the placed database
 report-units: $(FLOW)/place.odb

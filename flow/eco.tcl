@@ -1,0 +1,140 @@
+# Illimani-DPD repair on the routed database
+
+source flow/settings.tcl
+set out $::env(BUILD_DIR)
+set reports $out/reports
+set_thread_count $threads
+read_db $out/detail_route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# Extract the routed wires and time both corners on them
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_slack {label} {
+    foreach corner {ss ff} {
+        puts [format "eco: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+                  [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+                  [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    puts "eco: $label, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+extract_and_read $out/eco_routed.spef
+report_slack "routed"
+
+# Leave a clean routed database as it is
+set clean [expr {[sta::worst_slack -max -scene ss] >= 0 && [sta::worst_slack -min -scene ss] >= 3
+                 && [sta::worst_slack -min -scene ff] >= 3 && [sta::max_slew_violation_count] == 0
+                 && [sta::max_capacitance_violation_count] == 0}]
+if {$clean} {
+    puts "eco: nothing to repair"
+    file copy -force $out/eco_routed.spef $out/eco.spef
+    write_db $out/eco.odb
+    puts "eco written"
+    exit
+}
+
+# Note where every cell stands, so that only new and changed cells move
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Take the fill out, so the repairs find room
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and capacitance, then setup at SS, then hold at both corners.
+# The hold margin covers the difference between this extraction and sign-off's.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 12 -max_utilization 75
+
+# Legalize the new and resized cells around the others, held in place
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Clear every signal wire and route the whole block again on the updated guides.
+# Routing the changed nets alone among the old wires left over a million markers after the router's first pass.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr changed
+    }
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: $changed cells new or changed, wires of $cleared nets cleared"
+
+# Fill again, then route
+filler_placement $fill_cells
+global_route -end_incremental -resistance_aware
+set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
+set drc_report $reports/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {[repair_antennas -iterations 3]} {
+    detailed_route -output_drc $drc_report -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.txt
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "eco: $violations violations left"
+if {![design_is_routed -verbose]} {
+    error "nets are left unrouted"
+}
+
+# Connect the supply pins of added cells and fill
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Report on the new wires
+extract_and_read $out/eco.spef
+report_slack "repaired"
+report_design_area
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold.txt
+
+write_db $out/eco.odb
+puts "eco written"
