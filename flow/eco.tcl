@@ -62,8 +62,9 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup at SS, then hold at both corners.
+# The slew margin is wide because the new route moves wires again: with 5% on route-2, 12 of 29 pins were still over.
 # The hold margin covers the difference between this extraction and sign-off's.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 12 -max_utilization 75
 
