@@ -110,3 +110,47 @@ foreach owner [lsort [dict keys $counts]] {
     incr total [dict get $counts $owner]
 }
 puts [format "%-16s %8d" total $total]
+
+# Utilization by region: cell and tap area over the free area of the region, macros and notch left out
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set step [expr {$dbu / 2}]
+set free [dict create]
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+        if {$x >= $half && $y >= $half} {
+            continue
+        }
+        set blocked 0
+        foreach box $macro_boxes {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            dict incr free [region $x $y]
+        }
+    }
+}
+set used [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set place [region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set used $place [expr {([dict exists $used $place] ? [dict get $used $place] : 0) + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "%-16s %10s %10s %8s" region cells_um2 free_um2 util]
+foreach place $regions {
+    set area [expr {[dict get $free $place] * 0.25}]
+    set cells [expr {[dict exists $used $place] ? [dict get $used $place] : 0}]
+    puts [format "%-16s %10.1f %10.1f %7.1f%%" $place $cells $area [expr {100.0 * $cells / $area}]]
+}
