@@ -37,7 +37,7 @@ detail_route_inputs := $(FLOW)/fill.odb flow/detail_route.tcl $(SETTINGS)
 eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
 final_inputs := $(FLOW)/eco.odb flow/final.tcl $(SETTINGS)
 
-.PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan congestion-map report-units clean-flow FORCE
+.PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan congestion-map worst-paths report-units clean-flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -167,7 +167,7 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
 # The run writes its figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan congestion-map
+SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan congestion-map worst-paths
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -206,6 +206,10 @@ check-floorplan: $(FLOW)/place.odb
 congestion-map: $(FLOW)/final.odb
 	DATABASE=$(FLOW)/final.odb IMAGE=$(REPORTS)/congestion.png REPORT=$(REPORTS)/congestion.txt \
 		$(OPENROAD) -python -no_init -exit scripts/congestion_map.py
+
+# Worst setup and hold path of each mode and corner from the last sign-off run
+worst-paths:
+	python3 scripts/timing_excerpts.py $(SIGNOFF_OUT) $(REPORTS)/worst_paths.txt
 
 # Cells by unit and floorplan region on the placed database
 report-units: $(FLOW)/place.odb
