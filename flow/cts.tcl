@@ -215,8 +215,9 @@ puts "cts: before repair, setup [sta::worst_slack -max -scene ss] ps at SS,\
       hold [sta::worst_slack -min -scene ss] ps at SS and [sta::worst_slack -min -scene ff] ps at FF"
 
 # Repair setup at SS, then hold at both corners.
-# A margin of 10 ps left 20 scan-input paths up to 8.9 ps short at FF with extracted parasitics (runs/signoff-1.rst).
-set hold_margin 25
+# A margin of 10 ps left 20 scan-input paths up to 8.9 ps short at FF with extracted parasitics (runs/signoff-1.rst),
+# and 25 ps put a hold buffer on most scan inputs (4,869 after the tree), so the routed repair stage takes the rest.
+set hold_margin 15
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 

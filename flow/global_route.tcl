@@ -47,7 +47,7 @@ global_route -end_incremental -resistance_aware -congestion_report_file $reports
 # Repair setup at SS, then hold at both corners, then the slew of the hold buffers' wires.
 # A margin of 10 ps left 20 scan-input paths up to 8.9 ps short at FF with extracted parasitics,
 # and 29 pins over the slew limit at SS, most of them at hold buffers (runs/signoff-1.rst).
-set hold_margin 25
+set hold_margin 18
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70

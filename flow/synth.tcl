@@ -61,8 +61,10 @@ foreach cell $dont_use_cells {
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
-# Map logic for delay at the slow corner, each bank on its own.
-# The speed script's mapping takes no delay target: runs at -D 600 and -D 904 gave the same netlist.
+# Map logic against the clock period at the slow corner, each bank on its own.
+# The platform's speed script maps with &nf, which takes no delay target and built the lane's four-operand
+# first difference and the bank add as carry chains (762 and 614 ps unplaced). The script named for area maps
+# with 'map' against -D, which gave 507 and 319 ps for 15% more cells and 7% more logic area.
 setundef -zero
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -73,7 +75,7 @@ set lib_args {}
 foreach lib [corner_libs SS] {
     lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $constraints -D $abc_target_ps
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use -constr $constraints -D $abc_target_ps
 
 # Flatten the banks into the top, so that every later stage and sign-off read one flat netlist
 setattr -mod -unset keep_hierarchy
