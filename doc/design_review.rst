@@ -49,7 +49,7 @@ First reading
      - The hub cannot hold the units given to it at 79% before tree, scan and repair cells.
      - serious
      - The update unit and register slave move to the SE arm's south strip.
-     - per-region cell count of place-1 (runs/place-1.rst). The placer put most of the update in the hub, so this finding is not yet shown to be met
+     - region utilization of place-5 (runs/place-4.rst, ``make report-units``). The placer put most of the update in the hub rather than the south strip, but the hub holds 46.2% of its free area with repair cells and taps, and no region is above half full, so the case does not arise
    * - R8
      - At TAPS = 3 a lane built to 24 stages writes sample n's tap 0 after sample n + 4 has read it.
      - minor
@@ -59,7 +59,7 @@ First reading
      - The size limit of 100,000 cells passes a netlist three times the estimate.
      - not changed
      - The limit is a ceiling against a runaway netlist, and synthesis settings alone move a count by about half. TAPS, the 53% utilization at RTL freeze and the die area hold the design to its size.
-     - the README's placed-cell figure against 50,000 (65,521 at place-2)
+     - the README's placed-cell figure against 50,000 (68,376 synthesized in synth-3 of efedc2f, 84,187 after global route of route-4)
    * - R10
      - irq had no checked output budget.
      - minor

@@ -106,3 +106,63 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 18 DRC, 277 router
      - 10,215
      - signoff-1.rst
+   * - synth-3
+     - cdb6aad
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,039
+     - synth-3.rst
+   * - place-4
+     - 9b49036
+     - detailed placement
+     - -78.3
+     - -250
+     - not run
+     - not run
+     - not run
+     - 9,634
+     - place-4.rst
+   * - place-5
+     - efedc2f
+     - detailed placement
+     - +3.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,111
+     - place-4.rst
+   * - route-3
+     - 9b49036
+     - global route (stopped in detailed route)
+     - -71.6
+     - -1,817
+     - +9.7 SS, -5.0 FF
+     - 0
+     - not run
+     - not read
+     - route-3.rst
+   * - route-4
+     - efedc2f
+     - repair stage on the routed database, GDS
+     - -2.9
+     - -17
+     - +24.9 SS, +10.3 FF
+     - 0
+     - 0 (router)
+     - 11,194
+     - route-3.rst, signoff-2.rst
+   * - signoff-2
+     - route-4
+     - sign-off, both modes
+     - -2.9
+     - -17
+     - +10.3 (FF)
+     - 0
+     - about 27,000 router, deck markers
+     - 11,194
+     - signoff-2.rst

@@ -8,7 +8,11 @@ Layout
 
 ![Routed layout](doc/images/routed.png)
 
-The routed and filled layout of run route-2 (S = 231.66 um), drawn from its GDS by scripts/layout_picture.py. The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm. The router was capped at two passes and left 403 markers (runs/route-2.rst). The placed layout of run place-2 is in doc/images/placed.png.
+The routed and filled layout of run route-4 (S = 231.66 um, commit efedc2f), drawn from its GDS by scripts/layout_picture.py. The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm. The placed layout of run place-2 is in doc/images/placed.png.
+
+![Routing congestion](doc/images/congestion.png)
+
+Track usage of route-4 in 5 um tiles on M2 to M7 (``make congestion-map``): 10.9% on average, at most 35.4% over all layers and 67.9% on one layer (M6), with no tile over 80% (runs/route-4-congestion.txt).
 
 Targets and results
 -------------------
@@ -17,29 +21,33 @@ Figures name the run that gave them (runs/runs.rst) and the commit it was built 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact against the reference model | every export beat | 12 of 12 bench runs pass | signoff-1 (RTL 3b532a6) |
-| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-1 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-1 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-1 |
-| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24 | signoff-1 |
-| Setup at SS after placement | WNS no worse than -45 ps | -6.8 ps (place-2, S = 226 um), -51.9 ps (place-3, S = 231.66 um) | place-2, place-3 |
-| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | -143.2 ps, 559 endpoints (bank add) | signoff-1 |
-| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +7.5, -0.9, -8.9 ps | signoff-1 |
-| Shift mode setup at SS, 10 ns | slack not negative | +5,368 ps | signoff-1 |
-| Clock skew, latency, slew | sign-off's windows | 106 ps, 322 ps, 51 ps | signoff-1 |
-| Static IR drop | 3% per rail | 2.62% (estimate, typical SRAM view) | signoff-1 |
-| Power at TT on the workload | reported | 85.9 mW (estimate) | signoff-1 |
-| Routing, DRC, LVS | clean | 277 router markers, 18 DRC markers, 14 shorts | signoff-1 |
-| Utilization of the L | 53% at RTL freeze | 52.8% at S = 231.66 um | place-3 |
-| Placed cells | about 50,000 (estimate) | 69,133 with taps, after routing | signoff-1 |
+| Bit-exact against the reference model | every export beat | 12 of 12 bench runs pass | signoff-2 (RTL 484ea67) |
+| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-2 |
+| RTL coverage (lines, branches) | 90%, 90% | pass | signoff-2 |
+| Mutants caught | the limits' bars | pass | CI function checks of efedc2f |
+| Gate-level bench, synthesized and final netlist | every run, four starts | synthesized 12 of 12, final 0 of 12 (random start) | signoff-2 |
+| Registers against the RTL (rtl check) | every register | pass, none differ | signoff-2 |
+| Setup at SS after placement | WNS no worse than -45 ps | +3.0 ps | place-5 (efedc2f) |
+| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | -2.9 ps, 13 endpoints | signoff-2 |
+| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | pass, worst +10.3 ps at FF | signoff-2 |
+| Slew, capacitance, port buffers | the limits | pass | signoff-2 |
+| Clock port skew, clock slew | sign-off's windows | 32.0 ps (core, SS), 44.7 ps | signoff-2 |
+| Static IR drop | 3% per rail | 2.39% VDD, 2.19% VSS (estimate, typical SRAM view) | signoff-2 |
+| Power at TT on the workload | reported | 87.1 mW (estimate) | signoff-2 |
+| Crossings | every synchronizer | one scan chain ends on a first stage | signoff-2 |
+| Routing, DRC, LVS | clean | about 27,000 router markers, deck markers, 6 M2 wires missing from the GDS | signoff-2 |
+| Utilization of the L | 53% at RTL freeze | 54.4% after placement at S = 231.66 um | place-5 |
+| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 84,187 after global route with taps | synth-3, route-4 |
 | Vt mix after recovery | SLVT at most 32%, RVT at least 30% | not run | |
 
-The design is not signed off. The first full sign-off run (runs/signoff-1.rst) ended SIGNOFF FAIL with 22 checks passed. Setup at the slow corner is missed by the bank's one-cycle add (runs/route-1.rst), hold by 20 scan-input paths at FF, and the router was capped at two passes, which leaves routing, DRC and LVS markers. Every miss stands in signoff/pending with its figure, so the verdict is SIGNOFF OPEN. The Vt recovery ECO has not been run.
+The design is not signed off. The second full sign-off run (runs/signoff-2.rst) ended SIGNOFF FAIL with 22 checks passed. Hold, slew, the scan outputs and the rtl check now pass, and setup misses by 2.9 ps on 13 export endpoints. Four misses are new: the final netlist fails the gate-level runs from a random start, one scan chain ends on a synchronizer's first stage, the route that the repair stage rebuilt carries about 27,000 markers that the router did not report, and 6 M2 wires are missing from the GDS. Every miss stands in signoff/pending. The Vt recovery ECO has not been run.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 3b532a6. At freeze the placed cells, taps and macros fill 52.8% of the L's core at S = 231.66 um, a bounding-box die of 231.66 x 231.66 um (53,666 um2). From here an RTL change needs a reason from a report, a review or a failing test. Coverage runs in CI.
+
+One change has been made since: commit 484ea67 takes the three constant top bits of each Booth product as constants in the lane's tap sum, because the rtl check found 12 registers that differed from the RTL at power-up only (runs/synth-3.rst). The function is unchanged, and the bench passes on it. With the mapping change of efedc2f the same outline is 54.4% full after placement.
 
 Own checks
 ----------
@@ -48,9 +56,13 @@ Besides sign-off the project runs its own checks, each of which was seen to fail
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through all nine chains | `make scan-shift` | 19 passed, 0 failed on the placed netlist |
-| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of 3b532a6 |
-| Floorplan and scan targets | `make check-floorplan` | all items pass on the placed database |
+| Scan shift through all nine chains | `make scan-shift` | 19 passed, 0 failed on the final netlist of route-4 |
+| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of efedc2f |
+| Floorplan and scan targets | `make check-floorplan` | all items pass on the placed database of place-5 |
+| Congestion picture | `make congestion-map` | no tile over 80% on route-4; fails on a database without routing |
+| Worst path excerpts | `make worst-paths` | runs/signoff-2-paths.txt; fails on a missing report |
+
+The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one, because neither it nor the stitcher traces a first stage through the scan-mode reset bypass gate. The SDC sets no clock-path slew limit, so no clock-pin slew script is needed beside sign-off's own clock slew check.
 
 The four-state reset check runs on the netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).
 
@@ -77,7 +89,10 @@ Build
 | `make ci-place` | the flow through global placement and its checks |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make report-units` | cells by unit and floorplan region |
-| `make cts`, `make global_route`, `make final`, `make views` | clock tree, routing, GDS and hand-off views |
+| `make cts`, `make global_route`, `make detail_route` | clock tree, global and detailed route |
+| `make eco` | repair on the routed database from extracted parasitics, routed again where it changed anything |
+| `make final`, `make views` | final database, GDS and hand-off views |
+| `make signoff` | every stage from an empty build folder, `signoff run --record`, and the own checks |
 
 `build/` may be a link to a cache folder. Every stage restarts only when the content of its inputs changes.
 
