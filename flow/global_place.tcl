@@ -91,6 +91,33 @@ proc next_stage {inst} {
     return [[lindex $loads 0] getInst]
 }
 
+# Return the registers behind a combinational gate's inputs, through up to four levels of gates.
+# A synchronizer's first stage may take its input through the scan-mode reset bypass.
+proc cone_registers {inst domain {depth 4}} {
+    set key "[$inst getName] $depth"
+    if {[info exists ::cone_cache($key)]} {
+        return $::cone_cache($key)
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [driver_of [$iterm getNet]] kind source
+        if {$kind ne "inst"} {
+            continue
+        }
+        if {[dict exists $domain $source]} {
+            lappend found $source
+        } elseif {$depth > 1 && ![regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} [[$source getMaster] getName]]
+                  && ![[$source getMaster] isBlock]} {
+            lappend found {*}[cone_registers $source $domain [expr {$depth - 1}]]
+        }
+    }
+    set ::cone_cache($key) [lsort -unique $found]
+    return $::cone_cache($key)
+}
+
 # Sort the scan flops by clock
 set domain [dict create]
 foreach inst [$block getInsts] {
@@ -104,7 +131,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep register chains across clocks in order.
-# A first stage takes a register of the other clock or a reset port and feeds one flop of its own clock alone.
+# A first stage takes a register of the other clock, directly or through gates such as the scan-mode reset bypass,
+# or a reset port, and feeds one flop of its own clock alone.
 # Its stages stay together in one scan chain, so that no synchronizer ends a chain or feeds another flop.
 set reset_ports {core_rst_n fabric_rst_n}
 set follows [dict create]
@@ -114,7 +142,18 @@ dict for {inst clock} $domain {
     lassign [driver_of [[$inst findITerm D] getNet]] kind source
     switch $kind {
         port    { set foreign [expr {$source in $reset_ports}] }
-        inst    { set foreign [expr {[dict exists $domain $source] && [dict get $domain $source] ne $clock}] }
+        inst    {
+            if {[dict exists $domain $source]} {
+                set foreign [expr {[dict get $domain $source] ne $clock}]
+            } else {
+                set foreign 0
+                foreach register [cone_registers $source $domain] {
+                    if {[dict get $domain $register] ne $clock} {
+                        set foreign 1
+                    }
+                }
+            }
+        }
         default { set foreign 0 }
     }
     set stages [list $inst]
@@ -145,6 +184,19 @@ dict for {inst clock} $domain {
     set members [expr {[dict exists $segments $inst] ? [dict get $segments $inst] : [list $inst]}]
     lassign [$inst getLocation] x y
     dict lappend units $clock [list $x $y $members]
+}
+
+# Every scan flop stands in exactly one unit
+set placed [dict create]
+dict for {clock pool} $units {
+    foreach unit $pool {
+        foreach flop [lindex $unit 2] {
+            dict incr placed [$flop getName]
+        }
+    }
+}
+if {[dict size $placed] != [dict size $domain] || [llength [lsearch -all -not [dict values $placed] 1]]} {
+    error "scan units hold [dict size $placed] of [dict size $domain] flops, some more than once"
 }
 
 # Order each clock's units in vertical strips, up the west half and down the east half,

@@ -416,8 +416,51 @@ set mean [expr {double([tcl::mathop::+ {*}$core_lengths]) / [llength $core_lengt
 set spread [expr {max([tcl::mathfunc::max {*}$core_lengths] - $mean, $mean - [tcl::mathfunc::min {*}$core_lengths]) / $mean}]
 result [expr {$spread <= 0.1}] "scan: core chains balanced within 10%" [format "lengths %s, %.1f%% from the mean" $core_lengths [expr {100 * $spread}]]
 
+# Return the scan flops behind a combinational gate's inputs, through up to four levels of gates,
+# as a synchronizer's first stage may take its input through the scan-mode reset bypass
+proc driver_inst {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc cone_registers {inst {depth 4}} {
+    set key "[$inst getName] $depth"
+    if {[info exists ::cone_cache($key)]} {
+        return $::cone_cache($key)
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set source [driver_inst [$iterm getNet]]
+        if {$source eq ""} {
+            continue
+        }
+        if {[dict exists $::clocks [$source getName]]} {
+            lappend found [$source getName]
+        } elseif {$depth > 1 && ![regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} [[$source getMaster] getName]]
+                  && ![[$source getMaster] isBlock]} {
+            lappend found {*}[cone_registers $source [expr {$depth - 1}]]
+        }
+    }
+    set ::cone_cache($key) [lsort -unique $found]
+    return $::cone_cache($key)
+}
+
 # Check first stages across clocks.
-# A synchronizer's first stage, or a register that takes another clock's register alone, must feed its next stage and nothing else.
+# A synchronizer's first stage, or a register that takes another clock's register alone or through gates,
+# must feed its next stage and nothing else.
 set reset_ports {core_rst_n fabric_rst_n}
 set bad {}
 set first_stages 0
@@ -448,6 +491,13 @@ foreach inst [$block getInsts] {
         set first [expr {[string range $source 5 end] in $reset_ports}]
     } elseif {$source ne "" && [dict exists $clocks [$source getName]]} {
         set first [expr {[dict get $clocks [$source getName]] ne [dict get $clocks [$inst getName]]}]
+    } elseif {$source ne ""} {
+        set first 0
+        foreach register [cone_registers $source] {
+            if {[dict get $clocks $register] ne [dict get $clocks [$inst getName]]} {
+                set first 1
+            }
+        }
     } else {
         set first 0
     }
