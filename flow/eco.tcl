@@ -37,10 +37,11 @@ report_slack "routed"
 set clean [expr {[sta::worst_slack -max -scene ss] >= 0 && [sta::worst_slack -min -scene ss] >= 3
                  && [sta::worst_slack -min -scene ff] >= 3 && [sta::max_slew_violation_count] == 0
                  && [sta::max_capacitance_violation_count] == 0}]
+# extract_parasitics drops the router's patches from the database in memory, so the routed database is copied as it is
 if {$clean} {
     puts "eco: nothing to repair"
     file copy -force $out/eco_routed.spef $out/eco.spef
-    write_db $out/eco.odb
+    file copy -force $out/detail_route.odb $out/eco.odb
     puts "eco written"
     exit
 }
@@ -65,7 +66,8 @@ global_route -start_incremental
 # The slew margin is wide because the new route moves wires again: with 5% on route-2, 12 of 29 pins were still over.
 # The hold margin covers the difference between this extraction and sign-off's.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_utilization 75
+# The setup margin covers the change from this route to the new one: 13 export endpoints were 2.9 ps short after route-4's repair.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 12 -max_utilization 75
 
 # Legalize the new and resized cells around the others, held in place
@@ -130,12 +132,14 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# Write the database before extraction, which drops the router's patches (Min_Area fills):
+# written after it, route-4's database read about 27,000 router markers at sign-off where the router had left none
+write_db $out/eco.odb
+puts "eco written"
+
 # Report on the new wires
 extract_and_read $out/eco.spef
 report_slack "repaired"
 report_design_area
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold.txt
-
-write_db $out/eco.odb
-puts "eco written"

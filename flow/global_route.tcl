@@ -49,7 +49,8 @@ global_route -end_incremental -resistance_aware -congestion_report_file $reports
 # and 29 pins over the slew limit at SS, most of them at hold buffers (runs/signoff-1.rst).
 set hold_margin 18
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 70
+# A setup margin of 10 ps: route-4 lost 1.8 ps from global route to the extracted route, and its repair on the routed database stopped 2.9 ps short
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
