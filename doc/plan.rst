@@ -186,7 +186,7 @@ Clock            Port           Period                                Domain
 
 Each reset port goes through a ``dpd_reset_sync`` in its own domain (three flip-flops in the core, two in the fabric), and its output resets the control registers synchronously. ASAP7's scan flip-flop has no asynchronous reset. Datapath registers are not reset and are qualified by valid bits. Each synchronized reset is also passed through a ``dpd_sync`` into the other domain. The core reset clears both ends of both crossings, so a core reset leaves no stale request or acknowledge behind. The fabric reset clears both ends of the status crossing, but it does not touch the command request toggle or the core's copy of it, so a command that was sent before the reset reached the slave runs exactly once and no old toggle can decode as a new command. In scan mode the reset ports drive the resets directly.
 
-The AHB response logic (the data-phase flags and the two-cycle ERROR sequence) is not reset. It samples the bus every cycle, so it answers transfers with ERROR while the register file is still held in reset, and it settles within two cycles from any state.
+The AHB response logic (the data-phase flags and the two-cycle ERROR sequence) is not reset. It samples the bus every cycle, so it answers transfers with ERROR while the register file is still held in reset, and from any state it settles once the fabric reset has been high for three cycles, when a settling rule forces the idle response (hreadyout high, hresp low) in any cycle with no transfer in it or the cycle before. From a random start under reset that is by the sixth fabric edge; before it the flags can show any pattern, the second cycle of an ERROR among them, so the testbench judges the response shape only once the first reset has ended.
 
 Commands cross from the fabric to the core by a toggle request and a toggle acknowledge. A COMMAND write stores the code and the snapshot of STEP, GAIN_A, GAIN_B and INIT_GAIN and flips the request in the cycle that ends the write. The core synchronizes the request in three stages, samples the held snapshot when it sees the change, starts or rejects the command, and flips its acknowledge, which returns through two stages. The snapshot is stable from before the request flips until the acknowledge returns, because further command and configuration writes are held.
 
