@@ -22,7 +22,7 @@ LOGS := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
 
 # Flow stages and the files each one reads
-STAGES := synth floorplan pdn scan global_place place cts global_route fill detail_route eco final
+STAGES := synth floorplan pdn scan global_place place cts global_route fill detail_route eco touchup final
 SETTINGS := flow/settings.tcl
 synth_inputs := $(RTL_FILES) flow/synth.tcl $(SETTINGS)
 floorplan_inputs := $(FLOW)/synth.v flow/floorplan.tcl $(SETTINGS)
@@ -35,7 +35,8 @@ global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/corners.tcl $(
 fill_inputs := $(FLOW)/global_route.odb flow/fill.tcl $(SETTINGS)
 detail_route_inputs := $(FLOW)/fill.odb flow/detail_route.tcl $(SETTINGS)
 eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
-final_inputs := $(FLOW)/eco.odb flow/final.tcl $(SETTINGS)
+touchup_inputs := $(FLOW)/eco.odb flow/touchup.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
+final_inputs := $(FLOW)/touchup.odb flow/final.tcl $(SETTINGS)
 
 .PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan congestion-map worst-paths report-units clean-flow FORCE
 
@@ -50,6 +51,7 @@ global_route: $(FLOW)/global_route.odb
 fill: $(FLOW)/fill.odb
 detail_route: $(FLOW)/detail_route.odb
 eco: $(FLOW)/eco.odb
+touchup: $(FLOW)/touchup.odb
 final: $(FLOW)/final.gds
 gds: $(FLOW)/final.gds
 
@@ -71,7 +73,7 @@ define run_stage
 endef
 
 # Lines of each log kept in the stage's note under reports
-NOTE_LINES := ^eco:|worst slack|^tns|Design area|WNS|[Oo]verflow|^Total |GRT-0018|Number of violations|violations left|outline:|fill:|check_gds:|RSZ-00(34|36|38|39|40|43|46|51|59|62|64)
+NOTE_LINES := ^eco:|^touchup:|worst slack|^tns|Design area|WNS|[Oo]verflow|^Total |GRT-0018|Number of violations|violations left|outline:|fill:|check_gds:|RSZ-00(34|36|38|39|40|43|46|51|59|62|64)
 
 # Content stamps change only when the content of a stage's inputs changes
 $(FLOW)/%.stamp: $$($$*_inputs) FORCE
@@ -113,6 +115,9 @@ $(FLOW)/detail_route.odb: $(FLOW)/detail_route.stamp
 
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	$(call run_stage,eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+$(FLOW)/touchup.odb: $(FLOW)/touchup.stamp
+	$(call run_stage,touchup,$(OPENROAD_RUN) flow/touchup.tcl)
 
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(call run_stage,final,$(OPENROAD_RUN) flow/final.tcl)

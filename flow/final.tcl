@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $threads
-read_db $out/eco.odb
+read_db $out/touchup.odb
 
 # Connect every supply pin, fill and repair cells too
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

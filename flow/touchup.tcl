@@ -1,0 +1,136 @@
+# Illimani-DPD touch-up: hold repair on the repaired route, rerouting only the nets it changes
+#
+# The repair stage routes the whole block again, and that moves wires: on route-5 three scan-input
+# paths that it had repaired with a 12 ps hold margin came out up to 6.9 ps short at FF. This stage
+# reads the routed database as the router wrote it, takes the parasitics that the repair stage
+# extracted from the same wires (read_spef, since extract_parasitics would drop the router's patches),
+# repairs hold, and routes only the nets whose pins changed among the wires that stay.
+
+source flow/settings.tcl
+set out $::env(BUILD_DIR)
+set reports $out/reports
+set_thread_count $threads
+read_db $out/eco.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/eco.spef
+}
+
+proc report_slack {label} {
+    foreach corner {ss ff} {
+        puts [format "touchup: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+                  [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+                  [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    puts "touchup: $label, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+report_slack "routed"
+
+# A database that meets hold with a small margin is copied as it is
+set hold_target 3
+if {[sta::worst_slack -min -scene ss] >= $hold_target && [sta::worst_slack -min -scene ff] >= $hold_target} {
+    puts "touchup: nothing to repair"
+    file copy -force $out/eco.odb $out/touchup.odb
+    file copy -force $out/eco.spef $out/touchup.spef
+    puts "touchup written"
+    exit
+}
+
+# Note where every cell stands and which nets it connects
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+remove_fillers
+global_route -start_incremental
+
+# Hold only, with a margin for the new buffers' own wires; setup is held by repair_timing's own check
+repair_timing -hold -hold_margin 8 -max_utilization 75
+
+# Legalize the new and resized cells around the others, held in place
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Clear the wires of every net on a new, resized or moved cell
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set cleared 0
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "touchup: $changed cells new or changed, wires of $cleared nets cleared"
+if {$changed > 200} {
+    error "touchup: $changed cells changed, more than this stage is meant for"
+}
+
+# Fill again, then route the cleared nets among the others
+filler_placement $fill_cells
+global_route -end_incremental -resistance_aware
+set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
+set drc_report $reports/touchup_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "touchup: $violations violations left"
+if {![design_is_routed -verbose]} {
+    error "nets are left unrouted"
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Write before extraction, which drops the router's patches
+write_db $out/touchup.odb
+puts "touchup written"
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/touchup.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/touchup.spef
+}
+report_slack "repaired"
+report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/touchup_hold.txt
