@@ -39,10 +39,19 @@ if {[sta::worst_slack -min -scene ss] >= $hold_target && [sta::worst_slack -min 
     exit
 }
 
-# Note where every cell stands and which nets it connects
+# Note where every cell stands, and the pins of every routed signal net
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 set fill_cells {}
 foreach vt {L R SL} {
@@ -73,8 +82,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Clear the wires of every net on a new, resized or moved cell
+# Clear the wires of every net on a new, resized or moved cell, and of every net whose pins changed
 set changed_nets [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+        dict set changed_nets $name $net
+    }
+}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
