@@ -166,3 +166,23 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - about 27,000 router, deck markers
      - 11,194
      - signoff-2.rst
+   * - route-5
+     - 19b9c1e
+     - make signoff from an empty build folder: repair stage, GDS, views
+     - +8.7
+     - 0
+     - -2.6 SS, -6.9 FF
+     - 0
+     - 0 (router)
+     - 11,214
+     - signoff-3.rst
+   * - signoff-3
+     - route-5
+     - sign-off, both modes, with --record
+     - +8.7
+     - 0
+     - -6.9 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 11,214
+     - signoff-3.rst

@@ -8,11 +8,11 @@ Layout
 
 ![Routed layout](doc/images/routed.png)
 
-The routed and filled layout of run route-4 (S = 231.66 um, commit efedc2f), drawn from its GDS by scripts/layout_picture.py. The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm. The placed layout of run place-2 is in doc/images/placed.png.
+The routed and filled layout of run route-5 (S = 231.66 um, commit 19b9c1e), drawn from its GDS by scripts/layout_picture.py. The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm. The placed layout of run place-2 is in doc/images/placed.png.
 
 ![Routing congestion](doc/images/congestion.png)
 
-Track usage of route-4 in 5 um tiles on M2 to M7 (``make congestion-map``): 10.9% on average, at most 35.4% over all layers and 67.9% on one layer (M6), with no tile over 80% (runs/route-4-congestion.txt).
+Track usage of route-5 in 5 um tiles on M2 to M7 (``make congestion-map``): 10.9% on average, at most 34.8% over all layers and 64.7% on one layer (M6), with no tile over 80% (runs/route-5-congestion.txt).
 
 Targets and results
 -------------------
@@ -21,26 +21,26 @@ Figures name the run that gave them (runs/runs.rst) and the commit it was built 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact against the reference model | every export beat | 12 of 12 bench runs pass | signoff-2 (RTL 484ea67) |
-| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-2 |
-| RTL coverage (lines, branches) | 90%, 90% | pass | signoff-2 |
-| Mutants caught | the limits' bars | pass | CI function checks of efedc2f |
-| Gate-level bench, synthesized and final netlist | every run, four starts | synthesized 12 of 12, final 0 of 12 (random start) | signoff-2 |
-| Registers against the RTL (rtl check) | every register | pass, none differ | signoff-2 |
+| Bit-exact against the reference model | every export beat | 12 of 12 bench runs pass | signoff-3 (RTL 484ea67) |
+| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-3 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-3 |
+| Mutants caught | the limits' bars | 30 of 30, control 20 of 20 | signoff-3 |
+| Gate-level bench, synthesized and final netlist | every run, four starts | 12 of 12 and 12 of 12 | signoff-3 |
+| Registers against the RTL (rtl check) | every register | pass, none differ (9,013 of 9,028 proved) | signoff-3 |
 | Setup at SS after placement | WNS no worse than -45 ps | +3.0 ps | place-5 (efedc2f) |
-| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | -2.9 ps, 13 endpoints | signoff-2 |
-| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | pass, worst +10.3 ps at FF | signoff-2 |
-| Slew, capacitance, port buffers | the limits | pass | signoff-2 |
-| Clock port skew, clock slew | sign-off's windows | 32.0 ps (core, SS), 44.7 ps | signoff-2 |
-| Static IR drop | 3% per rail | 2.39% VDD, 2.19% VSS (estimate, typical SRAM view) | signoff-2 |
-| Power at TT on the workload | reported | 87.1 mW (estimate) | signoff-2 |
-| Crossings | every synchronizer | one scan chain ends on a first stage | signoff-2 |
-| Routing, DRC, LVS | clean | about 27,000 router markers, deck markers, 6 M2 wires missing from the GDS | signoff-2 |
+| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +8.7 ps | signoff-3 (route-5, 19b9c1e) |
+| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | -2.6 / -2.9 / -6.9 ps, 2 or 3 scan-input endpoints | signoff-3 |
+| Slew, capacitance, port buffers | the limits | pass | signoff-3 |
+| Clock port skew, clock slew | sign-off's windows | 47.2 ps against 45.2 ps (core, SS, export registers); clock slew 45.4 ps, pass | signoff-3 |
+| Static IR drop | 3% per rail | 2.28% VDD, 2.18% VSS (estimate, typical SRAM view) | signoff-3 |
+| Power at TT on the workload | reported | 87.1 mW (estimate) | signoff-3 |
+| Crossings | every synchronizer | pass | signoff-3 |
+| Routing, DRC, LVS | clean | pass: 0 router markers, no judged deck marker, 0 shorts and opens | signoff-3 |
 | Utilization of the L | 53% at RTL freeze | 54.4% after placement at S = 231.66 um | place-5 |
-| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 84,187 after global route with taps | synth-3, route-4 |
+| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 84,721 placed with taps, hold and repair buffers | synth-3, signoff-3 |
 | Vt mix after recovery | SLVT at most 32%, RVT at least 30% | not run | |
 
-The design is not signed off. The second full sign-off run (runs/signoff-2.rst) ended SIGNOFF FAIL with 22 checks passed. Hold, slew, the scan outputs and the rtl check now pass, and setup misses by 2.9 ps on 13 export endpoints. Four misses are new: the final netlist fails the gate-level runs from a random start, one scan chain ends on a synchronizer's first stage, the route that the repair stage rebuilt carries about 27,000 markers that the router did not report, and 6 M2 wires are missing from the GDS. Every miss stands in signoff/pending. The Vt recovery ECO has not been run.
+The design is not signed off. The first full `make signoff` from an empty build folder (route-5 and sign-off run signoff-3, commit 19b9c1e, runs/signoff-3.rst) reached GDS and views and ended SIGNOFF FAIL with 23 checks passed. Setup, routing, DRC, LVS, crossings and the gate-level runs pass. Two misses remain. Hold misses by 2.6 ps at SS and 6.9 ps at FF on 2 or 3 scan-input paths. The export output registers are 2.0 ps outside the port-skew window at SS. Both stand in signoff/pending. The routing, drc, lvs and record checks failed only on pending rows that this run had closed; those rows are now removed. The Vt recovery ECO has not been run.
 
 RTL freeze
 ----------
@@ -56,13 +56,13 @@ Besides sign-off the project runs its own checks, each of which was seen to fail
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through all nine chains | `make scan-shift` | 19 passed, 0 failed on the final netlist of route-4 |
-| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of efedc2f |
-| Floorplan and scan targets | `make check-floorplan` | all items pass on the placed database of place-5 |
-| Congestion picture | `make congestion-map` | no tile over 80% on route-4; fails on a database without routing |
-| Worst path excerpts | `make worst-paths` | runs/signoff-2-paths.txt; fails on a missing report |
+| Scan shift through all nine chains | `make scan-shift` | 19 passed, 0 failed on the final netlist of route-5 |
+| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-5 (19b9c1e) |
+| Floorplan and scan targets | `make check-floorplan` | all items pass on the placed database of route-5; fails on route-4's, where 2 first stages feed more |
+| Congestion picture | `make congestion-map` | no tile over 80% on route-5; fails on a database without routing |
+| Worst path excerpts | `make worst-paths` | runs/signoff-3-paths.txt; fails on a missing report |
 
-The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one, because neither it nor the stitcher traces a first stage through the scan-mode reset bypass gate. The SDC sets no clock-path slew limit, so no clock-pin slew script is needed beside sign-off's own clock slew check.
+The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one. Neither the check nor the stitcher traced a first stage through the scan-mode reset bypass gate. Both now trace up to four levels of gates: the check fails on route-4's placed database and passes on route-5's, and sign-off's crossings check passes on route-5. The SDC sets no clock-path slew limit, so no clock-pin slew script is needed beside sign-off's own clock slew check.
 
 The four-state reset check runs on the netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).
 
@@ -91,6 +91,7 @@ Build
 | `make report-units` | cells by unit and floorplan region |
 | `make cts`, `make global_route`, `make detail_route` | clock tree, global and detailed route |
 | `make eco` | repair on the routed database from extracted parasitics, routed again where it changed anything |
+| `make touchup` | hold repair on the repaired route, rerouting only the nets whose pins changed |
 | `make final`, `make views` | final database, GDS and hand-off views |
 | `make signoff` | every stage from an empty build folder, `signoff run --record`, and the own checks |
 
