@@ -186,3 +186,13 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0 router, 0 judged deck markers
      - 11,214
      - signoff-3.rst
+   * - signoff-4
+     - route-5 after touch-up (aceac0a), sign-off at 44ed388
+     - touch-up stage, GDS, views, sign-off both modes with --record
+     - +8.8
+     - 0
+     - +16.7 SS, +6.9 FF
+     - 0
+     - 0 router, 0 judged deck markers
+     - 11,214
+     - signoff-4.rst

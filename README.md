@@ -21,26 +21,26 @@ Figures name the run that gave them (runs/runs.rst) and the commit it was built 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact against the reference model | every export beat | 12 of 12 bench runs pass | signoff-3 (RTL 484ea67) |
-| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-3 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-3 |
-| Mutants caught | the limits' bars | 30 of 30, control 20 of 20 | signoff-3 |
-| Gate-level bench, synthesized and final netlist | every run, four starts | 12 of 12 and 12 of 12 | signoff-3 |
-| Registers against the RTL (rtl check) | every register | pass, none differ (9,013 of 9,028 proved) | signoff-3 |
+| Bit-exact against the reference model | every export beat | 12 of 12 bench runs pass | signoff-4 (RTL 484ea67) |
+| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-4 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-4 |
+| Mutants caught | the limits' bars | 30 of 30, control 20 of 20 | signoff-4 |
+| Gate-level bench, synthesized and final netlist | every run, four starts | 12 of 12 and 12 of 12 | signoff-4 |
+| Registers against the RTL (rtl check) | every register | pass, none differ (9,013 of 9,028 proved) | signoff-4 |
 | Setup at SS after placement | WNS no worse than -45 ps | +3.0 ps | place-5 (efedc2f) |
-| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +8.7 ps | signoff-3 (route-5, 19b9c1e) |
-| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | -2.6 / -2.9 / -6.9 ps, 2 or 3 scan-input endpoints | signoff-3 |
-| Slew, capacitance, port buffers | the limits | pass | signoff-3 |
-| Clock port skew, clock slew | sign-off's windows | 47.2 ps against 45.2 ps (core, SS, export registers); clock slew 45.4 ps, pass | signoff-3 |
-| Static IR drop | 3% per rail | 2.28% VDD, 2.18% VSS (estimate, typical SRAM view) | signoff-3 |
-| Power at TT on the workload | reported | 87.1 mW (estimate) | signoff-3 |
-| Crossings | every synchronizer | pass | signoff-3 |
-| Routing, DRC, LVS | clean | pass: 0 router markers, no judged deck marker, 0 shorts and opens | signoff-3 |
+| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +8.8 ps | signoff-4 (route-5 after touch-up) |
+| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +16.7 / +13.2 / +6.9 ps | signoff-4 |
+| Slew, capacitance, port buffers | the limits | pass | signoff-4 |
+| Clock port skew, clock slew | sign-off's windows | 47.3 ps against 45.2 ps (core, SS, export registers), open; clock slew 45.4 ps, pass | signoff-4 |
+| Static IR drop | 3% per rail | 2.28% VDD, 2.18% VSS (estimate, typical SRAM view) | signoff-4 |
+| Power at TT on the workload | reported | 87.1 mW (estimate) | signoff-4 |
+| Crossings | every synchronizer | pass | signoff-4 |
+| Routing, DRC, LVS | clean | pass: 0 router markers, no judged deck marker, 0 shorts and opens | signoff-4 |
 | Utilization of the L | 53% at RTL freeze | 54.4% after placement at S = 231.66 um | place-5 |
-| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 84,721 placed with taps, hold and repair buffers | synth-3, signoff-3 |
+| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 84,726 placed with taps, hold and repair buffers | synth-3, signoff-4 |
 | Vt mix after recovery | SLVT at most 32%, RVT at least 30% | not run | |
 
-The design is not signed off. The first full `make signoff` from an empty build folder (route-5 and sign-off run signoff-3, commit 19b9c1e, runs/signoff-3.rst) reached GDS and views and ended SIGNOFF FAIL with 23 checks passed. Setup, routing, DRC, LVS, crossings and the gate-level runs pass. Two misses remain. Hold misses by 2.6 ps at SS and 6.9 ps at FF on 2 or 3 scan-input paths. The export output registers are 2.0 ps outside the port-skew window at SS. Both stand in signoff/pending. The routing, drc, lvs and record checks failed only on pending rows that this run had closed; those rows are now removed. The Vt recovery ECO has not been run.
+The design is not signed off. The first full `make signoff` from an empty build folder (route-5 and sign-off run signoff-3 at commit 19b9c1e, runs/signoff-3.rst) reached GDS and views. It ended SIGNOFF FAIL with 23 checks passed, and hold short by up to 6.9 ps on 3 scan-input paths. The touch-up stage then repaired those paths on the routed database. Its sign-off run signoff-4 (runs/signoff-4.rst) ends **SIGNOFF OPEN with 27 checks passed**, and one item is open. At SS, the export output registers behind their clock gate are 47.3 ps from the core port registers' mean arrival, against a window of 45.2 ps. They are inside the window at TT and FF. The item stands in signoff/pending. Setup (+8.8 ps), hold (+6.9 ps at FF), routing, DRC, LVS, crossings, the gate-level runs, IR drop and every other check pass. The Vt recovery ECO has not been run.
 
 RTL freeze
 ----------
@@ -56,11 +56,11 @@ Besides sign-off the project runs its own checks, each of which was seen to fail
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through all nine chains | `make scan-shift` | 19 passed, 0 failed on the final netlist of route-5 |
+| Scan shift through all nine chains | `make scan-shift` | 19 passed, 0 failed on the final netlist of route-5 before (signoff-3) and after the touch-up (signoff-4) |
 | Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-5 (19b9c1e) |
 | Floorplan and scan targets | `make check-floorplan` | all items pass on the placed database of route-5; fails on route-4's, where 2 first stages feed more |
 | Congestion picture | `make congestion-map` | no tile over 80% on route-5; fails on a database without routing |
-| Worst path excerpts | `make worst-paths` | runs/signoff-3-paths.txt; fails on a missing report |
+| Worst path excerpts | `make worst-paths` | runs/signoff-4-paths.txt; fails on a missing report |
 
 The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one. Neither the check nor the stitcher traced a first stage through the scan-mode reset bypass gate. Both now trace up to four levels of gates: the check fails on route-4's placed database and passes on route-5's, and sign-off's crossings check passes on route-5. The SDC sets no clock-path slew limit, so no clock-pin slew script is needed beside sign-off's own clock slew check.
 
