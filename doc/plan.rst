@@ -184,6 +184,8 @@ Clock            Port           Period                                Domain
 ``fabric_clk``   ``fabric_clk`` 2.5 ns, asynchronous to the core      AHB slave and register file
 ===============  =============  ====================================  ========================================
 
+Port budgets count from each clock's mean arrival at its registers, so every register on a port path must be clocked within 45.2 ps of that mean at every corner (5% of the core period). The tree builder balances a gated branch against the whole clock with delay buffers ahead of its clock gate, and it can leave a branch of port registers late, as it did the export output registers. After the tree, the clock stage feeds such a gate, and then any single port register still over 20 ps late, from an earlier net on its own path.
+
 Each reset port goes through a ``dpd_reset_sync`` in its own domain (three flip-flops in the core, two in the fabric), and its output resets the control registers synchronously. ASAP7's scan flip-flop has no asynchronous reset. Datapath registers are not reset and are qualified by valid bits. Each synchronized reset is also passed through a ``dpd_sync`` into the other domain. The core reset clears both ends of both crossings, so a core reset leaves no stale request or acknowledge behind. The fabric reset clears both ends of the status crossing, but it does not touch the command request toggle or the core's copy of it, so a command that was sent before the reset reached the slave runs exactly once and no old toggle can decode as a new command. In scan mode the reset ports drive the resets directly.
 
 The AHB response logic (the data-phase flags and the two-cycle ERROR sequence) is not reset. It samples the bus every cycle, so it answers transfers with ERROR while the register file is still held in reset, and from any state it settles once the fabric reset has been high for three cycles, when a settling rule forces the idle response (hreadyout high, hresp low) in any cycle with no transfer in it or the cycle before. From a random start under reset that is by the sixth fabric edge; before it the flags can show any pattern, the second cycle of an ERROR among them, so the testbench judges the response shape only once the first reset has ended.
@@ -194,7 +196,7 @@ Status returns the same way. The core collects events into a pending set and, wh
 
 A core reset discards operations, commands and events in flight, and the fabric domain's CORE_RESET bit tells software so. A fabric reset leaves the core running and discards only events. The minimum reset length of 20 ns covers three core synchronizer stages, two fabric stages of the crossing and a full handshake with margin.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns from the tester. Every flip-flop is a scan flip-flop (SDFH, inverting output only, so chains invert). Chains stay inside one clock domain, about 1,000 flip-flops each: eight core chains and one fabric chain. No chain ends on a synchronizer's first stage.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns from the tester. Every flip-flop is a scan flip-flop (SDFH, inverting output only, so chains invert). Chains stay inside one clock domain, about 1,000 flip-flops each: eight core chains and one fabric chain. No chain ends on a synchronizer's first stage. Each chain takes a vertical strip of its domain, and within the strip it visits the flip-flops of one clock-gate branch after another, because a hop between two branches sees their whole difference in insertion delay as hold. A chain starts and ends on the ungated branch, which is clocked nearest the mean arrival that the scan ports' budgets count from.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -211,6 +211,172 @@ foreach inst [dict keys $macro_clocks] {
     puts [format "cts: %s clock arrives at %.0f ps at SS, target %.0f ps" [$inst getName] \
               [get_property $pin arrival_max_rise] [dict get $targets $inst]]
 }
+# Return the driver of a net as an instance, or nothing for a port
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Return the clock gate above a register, through tree buffers, or nothing
+proc clock_gate_of {inst} {
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    while {$driver ne "" && [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        return $driver
+    }
+    return ""
+}
+
+# Return the tree nets above a clock pin, its own net first, up to the clock gate or port of its branch
+proc nets_above {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $nets
+}
+
+# Remove the buffers that a net no longer needs, up its branch
+proc remove_unloaded {net} {
+    while {[llength [$net getITerms]] == 1 && [set driver [net_driver $net]] ne ""} {
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+# Return the estimated arrival at a pin if it were fed from net
+proc arrival_from {net iterm} {
+    global dbu wire_delay_per_um
+    set driver [net_driver $net]
+    lassign [$iterm getAvgXY] found x y
+    if {$driver eq ""} {
+        return 0.0
+    }
+    set output [lindex [lmap pin [$driver getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set pin [get_pins [$driver getName]/[[$output getMTerm] getName]]
+    return [expr {[get_property $pin arrival_max_rise] + $wire_delay_per_um * $distance}]
+}
+
+# Return the number of register clock pins below a clock gate
+proc gate_registers {gate} {
+    set count 0
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Feed the clock gates of port registers from the net on their own path that brings the registers nearest their clock's mean.
+# The tree builder balances a gated branch with delay buffers ahead of the gate against the whole clock, and the gate's
+# own delay, with the SRAM buffers hung on the same nets, left the export registers 41 ps late on route-5. Port budgets
+# count from the clock's mean arrival, and every port register must stay within 45 ps of it at every corner.
+# Only gates whose registers are mostly port registers are moved, so that no internal path changes much.
+source flow/port_registers.tcl
+set means [clock_means]
+set branches [dict create]
+dict for {pin interface} [port_registers] {
+    set gate [clock_gate_of [sta::sta_to_db_inst [$pin instance]]]
+    if {$gate ne ""} {
+        set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+        dict lappend branches $gate [list $clock [get_property $pin arrival_max_rise]]
+    }
+}
+dict for {gate entries} $branches {
+    set clock [lindex [lindex $entries 0] 0]
+    set mean [dict get $means $clock]
+    set values [lmap entry $entries {lindex $entry 1}]
+    set low [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+    set high [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+    set registers [gate_registers $gate]
+    puts [format "cts: clock gate %s, %d of %d registers on ports, %.1f to %.1f ps from the %s mean" \
+              [$gate getName] [llength $values] $registers $low $high $clock]
+    if {2 * [llength $values] < $registers} {
+        continue
+    }
+    set input [$gate findITerm CLK]
+    set current [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set best [$input getNet]
+    set best_spread [expr {max(abs($low), abs($high))}]
+    foreach net [lrange [nets_above $input] 1 end] {
+        set shift [expr {[arrival_from $net $input] - $current}]
+        set spread [expr {max(abs($low + $shift), abs($high + $shift))}]
+        if {$spread < $best_spread - 3.0} {
+            lassign [list $net $spread] best best_spread
+        }
+    }
+    set old [$input getNet]
+    if {$best eq $old} {
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "cts: clock gate %s fed from %s in place of %s, registers within %.1f ps of the mean" \
+              [$gate getName] [$best getName] [$old getName] $best_spread]
+
+    remove_unloaded $old
+}
+
+# Feed each port register still late from a net further up its own branch
+estimate_parasitics -placement
+set register_limit 20.0
+set means [clock_means]
+dict for {pin interface} [port_registers] {
+    set arrival [get_property $pin arrival_max_rise]
+    set late [expr {$arrival - [dict get $means [get_property [lindex [get_property $pin clocks] 0] full_name]]}]
+    if {$late < $register_limit} {
+        continue
+    }
+    set input [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    set old [$input getNet]
+    set best $old
+    set best_late $late
+    foreach net [lrange [nets_above $input] 1 end] {
+        set shifted [expr {$late + [arrival_from $net $input] - $arrival}]
+        if {abs($shifted) < abs($best_late) - 3.0} {
+            lassign [list $net $shifted] best best_late
+        }
+    }
+    if {$best ne $old} {
+        $input disconnect
+        $input connect $best
+        remove_unloaded $old
+    }
+    puts [format "cts: port register %s %.1f ps late, fed from %s, now %.1f ps" \
+              [get_full_name $pin] $late [$best getName] $best_late]
+}
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach {pin interface} [port_registers] {
+    dict lappend arrivals [get_property [lindex [get_property $pin clocks] 0] full_name] [get_property $pin arrival_max_rise]
+}
+set means [clock_means]
+dict for {clock values} $arrivals {
+    set mean [dict get $means $clock]
+    puts [format "cts: %s port registers from %.1f to %.1f ps at SS, mean of all registers %.1f ps" \
+              $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+
 puts "cts: before repair, setup [sta::worst_slack -max -scene ss] ps at SS,\
       hold [sta::worst_slack -min -scene ss] ps at SS and [sta::worst_slack -min -scene ff] ps at FF"
 

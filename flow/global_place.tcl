@@ -67,6 +67,15 @@ proc clock_of {inst} {
     }
 }
 
+# Return the clock gate that drives a register's clock, or root for the free branch
+proc branch_of {inst} {
+    lassign [driver_of [[$inst findITerm CLK] getNet]] kind root
+    if {$kind eq "inst" && [string match ICG* [[$root getMaster] getName]]} {
+        return [$root getName]
+    }
+    return root
+}
+
 # Return the register that the first stage of a chain feeds alone, or nothing
 proc next_stage {inst} {
     set loads {}
@@ -233,7 +242,25 @@ foreach {clock chains} $scan_chains {
                 lappend east $unit
             }
         }
-        set order [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+        set path [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+
+        # Group the strip's units by clock-gate branch, in the order the path first meets each branch.
+        # A hop between two gated branches sees their full difference in insertion delay as hold,
+        # and such hops took most of the tree stage's hold buffers.
+        set groups [dict create]
+        foreach unit $path {
+            dict lappend groups [branch_of [lindex [lindex $unit 2] 0]] $unit
+        }
+        # Start and end on the free branch, whose registers are clocked nearest the mean that the scan ports' budgets
+        # count from: a chain that ended on a late gated branch put its last flop 66 ps after the mean at SS.
+        set free {}
+        if {[dict exists $groups root]} {
+            set free [dict get $groups root]
+            dict unset groups root
+        }
+        set half [expr {[llength $free] / 2}]
+        set order [concat [lrange $free 0 [expr {$half - 1}]] {*}[dict values $groups] [lrange $free $half end]]
+        puts "scan: chain $chain_index passes [dict size $groups] clock-gate branches"
 
         # Stitch from scan_in through every SI to scan_out
         set net [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
