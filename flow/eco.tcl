@@ -9,6 +9,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
+source flow/routed_repair.tcl
 
 # Extract the routed wires and time both corners on them
 define_process_corner -ext_model_index 0 X
@@ -21,17 +22,8 @@ proc extract_and_read {spef} {
     }
 }
 
-proc report_slack {label} {
-    foreach corner {ss ff} {
-        puts [format "eco: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
-                  [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-                  [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-    }
-    puts "eco: $label, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-}
-
 extract_and_read $out/eco_routed.spef
-report_slack "routed"
+report_slack eco "routed"
 
 # Leave a clean routed database as it is
 set clean [expr {[sta::worst_slack -max -scene ss] >= 0 && [sta::worst_slack -min -scene ss] >= 3
@@ -47,18 +39,9 @@ if {$clean} {
 }
 
 # Note where every cell stands, so that only new and changed cells move
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_places $block]
 
 # Take the fill out, so the repairs find room
-set fill_cells {}
-foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
 remove_fillers
 global_route -start_incremental
 
@@ -71,29 +54,13 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 12 -max_utilization 75
 
 # Legalize the new and resized cells around the others, held in place
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before
 
 # Clear every signal wire and route the whole block again on the updated guides.
 # Routing the changed nets alone among the old wires left over a million markers after the router's first pass.
 set changed 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[cell_changed $before $inst]} {
         incr changed
     }
 }
@@ -107,7 +74,7 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new or changed, wires of $cleared nets cleared"
 
 # Fill again, then route
-filler_placement $fill_cells
+filler_placement [fill_cells]
 global_route -end_incremental -resistance_aware
 set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
 set drc_report $reports/eco_route_drc.rpt
@@ -116,21 +83,12 @@ if {[repair_antennas -iterations 3]} {
     detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.txt
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "eco: $violations violations left"
+puts "eco: [route_violations $drc_report] violations left"
 if {![design_is_routed -verbose]} {
     error "nets are left unrouted"
 }
 
-# Connect the supply pins of added cells and fill
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 
 # Write the database before extraction, which drops the router's patches (Min_Area fills):
 # written after it, route-4's database read about 27,000 router markers at sign-off where the router had left none
@@ -139,7 +97,7 @@ puts "eco written"
 
 # Report on the new wires
 extract_and_read $out/eco.spef
-report_slack "repaired"
+report_slack eco "repaired"
 report_design_area
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold.txt

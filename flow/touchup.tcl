@@ -15,19 +15,12 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
+source flow/routed_repair.tcl
 foreach corner {ss ff} {
     read_spef -corner $corner $out/eco.spef
 }
 
-proc report_slack {label} {
-    foreach corner {ss ff} {
-        puts [format "touchup: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
-                  [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-                  [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-    }
-    puts "touchup: $label, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-}
-report_slack "routed"
+report_slack touchup "routed"
 
 # A database that meets hold with a small margin is copied as it is
 set hold_target 3
@@ -40,10 +33,7 @@ if {[sta::worst_slack -min -scene ss] >= $hold_target && [sta::worst_slack -min 
 }
 
 # Note where every cell stands, and the pins of every routed signal net
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_places $block]
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -53,12 +43,6 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
-set fill_cells {}
-foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
 remove_fillers
 global_route -start_incremental
 
@@ -66,21 +50,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 8 -max_utilization 75
 
 # Legalize the new and resized cells around the others, held in place
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before
 
 # Clear the wires of every net on a new, resized or moved cell, and of every net whose pins changed
 set changed_nets [dict create]
@@ -93,9 +63,7 @@ foreach net [$block getNets] {
 }
 set changed 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {![cell_changed $before $inst]} {
         continue
     }
     incr changed
@@ -119,24 +87,16 @@ if {$changed > 200} {
 }
 
 # Fill again, then route the cleared nets among the others
-filler_placement $fill_cells
+filler_placement [fill_cells]
 global_route -end_incremental -resistance_aware
 set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
 set drc_report $reports/touchup_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "touchup: $violations violations left"
+puts "touchup: [route_violations $drc_report] violations left"
 if {![design_is_routed -verbose]} {
     error "nets are left unrouted"
 }
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 
 # Write before extraction, which drops the router's patches
 write_db $out/touchup.odb
@@ -148,5 +108,5 @@ write_spef $out/touchup.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $out/touchup.spef
 }
-report_slack "repaired"
+report_slack touchup "repaired"
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/touchup_hold.txt

@@ -1,0 +1,75 @@
+# Repair steps on a routed database
+
+# Print both corners' slack and the electrical violations, each line led by the stage's name
+proc report_slack {stage label} {
+    foreach corner {ss ff} {
+        puts [format "%s: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $label $corner \
+                  [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+                  [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    puts "$stage: $label, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Return the master, location and orientation of every cell
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Return whether a cell is new, resized or moved since places were noted
+proc cell_changed {places inst} {
+    set name [$inst getName]
+    expr {![dict exists $places $name]
+          || [dict get $places $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}
+}
+
+# Return the fill and decap cells of every Vt flavor
+proc fill_cells {} {
+    set cells {}
+    foreach vt {L R SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend cells ${cell}_ASAP7_75t_$vt
+        }
+    }
+    return $cells
+}
+
+# Legalize the new and resized cells around the others, held in place
+proc legalize_changed {block places} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Return the number of violations in a router's report
+proc route_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Connect the supply pins of added cells and fill
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
