@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 export FLOW_HOME ?= /opt/orfs/flow
-export THREADS ?= 8
+export THREADS ?= 12
 export BUILD_DIR ?= build/flow
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -142,45 +142,24 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/check_gds.py
 		-rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 	$(PYTHON_EXE) flow/check_gds.py $@ $(FLOW)/final.def illimani_dpd fakeram_256x128 | tee $(REPORTS)/check_gds.txt
 
-# Hand-off views, each corner in a session of its own
-VIEWS := $(FLOW)/views
-views: $(VIEWS)/illimani_dpd_ss.lib $(VIEWS)/illimani_dpd_ff.lib $(VIEWS)/illimani_dpd.lef $(VIEWS)/illimani_dpd.v \
-	$(VIEWS)/illimani_dpd.gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
-
-$(VIEWS)/illimani_dpd_ss.lib: $(FLOW)/final.odb flow/views.tcl constraints/func.sdc
-	$(call run_stage,views_ss,CORNER=SS $(OPENROAD_RUN) flow/views.tcl)
-
-$(VIEWS)/illimani_dpd_ff.lib: $(FLOW)/final.odb flow/views.tcl constraints/func.sdc
-	$(call run_stage,views_ff,CORNER=FF $(OPENROAD_RUN) flow/views.tcl)
-
-$(VIEWS)/illimani_dpd.lef: $(VIEWS)/illimani_dpd_ss.lib
-	@test -s $@
-
-$(VIEWS)/illimani_dpd.v: $(FLOW)/final.v
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/illimani_dpd.gds: $(FLOW)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-# Sign-off: every stage from a clean build to GDS and views, then the sign-off command and the project's own checks.
+# Sign-off: every stage from a clean build to GDS, the Vt recovery and the views, then the sign-off command on the
+# closed block and on its Vt recovery, and the project's own checks.
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
-# The run writes its figures to runs/signoff.csv.
+# Each run writes its figures to runs/signoff.csv, one after the other.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan congestion-map worst-paths
+SIGNOFF_VT_OUT := build/signoff/illimani_dpd_vt
+SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers vt-shares
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory final vt views
 	@status=0; \
 	echo "signoff: running, log in $(FLOW)/logs/signoff.log"; \
 	$(SIGNOFF) run signoff/illimani_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(FLOW)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(FLOW)/logs/signoff.log; \
+	echo "signoff vt: running, log in $(FLOW)/logs/signoff_vt.log"; \
+	$(SIGNOFF) run signoff/illimani_dpd_vt.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_VT_OUT) > $(FLOW)/logs/signoff_vt.log 2>&1 || status=1; \
+	tail -n 1 $(FLOW)/logs/signoff_vt.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -225,3 +204,4 @@ clean-flow:
 	rm -f $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/klayout.lyt $(FLOW)/route.guide
 	rm -rf $(LOGS) $(REPORTS) $(VIEWS)
 include mk/checks.mk
+include mk/views.mk

@@ -2,7 +2,7 @@
 
 set design illimani_dpd
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 
 # Kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
