@@ -147,8 +147,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/check_gds.py
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
 # Each run writes its figures to runs/signoff.csv, one after the other.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_VT_OUT := build/signoff/illimani_dpd_vt
-SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers vt-shares
+SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -157,9 +156,7 @@ signoff:
 	echo "signoff: running, log in $(FLOW)/logs/signoff.log"; \
 	$(SIGNOFF) run signoff/illimani_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(FLOW)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(FLOW)/logs/signoff.log; \
-	echo "signoff vt: running, log in $(FLOW)/logs/signoff_vt.log"; \
-	$(SIGNOFF) run signoff/illimani_dpd_vt.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_VT_OUT) > $(FLOW)/logs/signoff_vt.log 2>&1 || status=1; \
-	tail -n 1 $(FLOW)/logs/signoff_vt.log; \
+	$(MAKE) --no-print-directory signoff-vt || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -201,7 +198,9 @@ report-units: $(FLOW)/place.odb
 
 clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW)/$(stage).stamp) $(FLOW)/*.odb $(FLOW)/synth.v $(FLOW)/abc.constr
+	rm -f $(FLOW)/vt.stamp $(FLOW)/vt.def $(FLOW)/vt.v $(FLOW)/vt.gds
 	rm -f $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/klayout.lyt $(FLOW)/route.guide
 	rm -rf $(LOGS) $(REPORTS) $(VIEWS)
 include mk/checks.mk
 include mk/views.mk
+include mk/vt.mk
