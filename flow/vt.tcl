@@ -183,8 +183,11 @@ foreach candidate $candidates {
 }
 
 # Note the endpoints under the guard bands, which may keep but not lose their slack.
+# Paths from input ports get a wider band: sign-off times each corner in a session of its own, and there the
+# input delays count from another register near the mean arrival, 13.4 ps later at SS on the closed block.
 # A path end lives only until the next search, so its cells are taken at once.
 set setup_guard 15.0
+set input_guard 40.0
 set hold_guard 10.0
 proc path_cells {end} {
     set names {}
@@ -197,12 +200,14 @@ proc path_cells {end} {
     return [lsort -unique $names]
 }
 proc failing_ends {floors} {
-    global setup_guard hold_guard
+    global setup_guard input_guard hold_guard
     set failing {}
-    foreach {check scene guard} [list max ss $setup_guard min ss $hold_guard min ff $hold_guard] {
-        foreach end [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1000000 \
+    set inputs [list -from [all_inputs -no_clocks]]
+    foreach {check scene guard start} [list max ss $setup_guard {} max ss $input_guard $inputs \
+                                           min ss $hold_guard {} min ff $hold_guard {}] {
+        foreach end [find_timing_paths {*}$start -path_delay $check -scenes $scene -group_path_count 1000000 \
                          -endpoint_path_count 1 -slack_max $guard] {
-            set key "$check $scene [get_full_name [$end pin]]"
+            set key "$check $scene [expr {$start eq {} ? {} : {input }}][get_full_name [$end pin]]"
             set slack [get_property $end slack]
             if {[dict exists $floors $key] && $slack >= [dict get $floors $key] - 0.05} {
                 continue
@@ -219,7 +224,8 @@ foreach item [failing_ends $floors] {
         dict set floors $key $slack
     }
 }
-puts "vt: [dict size $floors] endpoints start under the guard bands of $setup_guard ps (setup) and $hold_guard ps (hold)"
+puts "vt: [dict size $floors] endpoints start under the guard bands of $setup_guard ps (setup), $input_guard ps (setup from\
+      inputs) and $hold_guard ps (hold)"
 
 # Worst slack of a cell over its pins, for setup at SS
 proc cell_slack {sta_inst pins} {
