@@ -17,7 +17,16 @@ start = "$out/final.odb"
 keep = ["logic", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# leakage at TT on the workload, against 1.2002 mW for the closed block (macros 1.0312 mW of it)
+# leakage at TT on the workload: 1.2008 mW on the closed block of signoff-5, of which the macros take 1.0312 mW, and 1.0640 mW after the recovery
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.10
+max = 1.07
+
+# hand-off views, committed from the run that built them (views/)
+[[rebuilt]]
+committed = "views/illimani_dpd.lef"
+built = "$out/views/illimani_dpd.lef"
+
+[[rebuilt]]
+committed = "views/illimani_dpd_*.lib"
+built = "$out/views/illimani_dpd_*.lib"
