@@ -3,12 +3,12 @@ Illimani-DPD integration guide
 
 Illimani-DPD is handed to chip integration as one flat ASAP7 macro, ``illimani_dpd``, with a 904 ps core clock, a 2.5 ns AHB-Lite fabric clock and eight ``fakeram_256x128`` SRAM macros inside. The chip holds four copies, one for each dual-band power amplifier, and each copy's forward predistorter sits in its notch. This guide gives what you need to place, supply, clock and time the block at the top. What is seen at the ports and registers is given in the Illimani-DPD interface, and the floorplan and clocking are derived in the Illimani-DPD specification.
 
-Figures marked signoff-4 come from that sign-off run (route-5 after the touch-up stage), which judged the database before the Vt recovery. The block is not signed off. Sign-off run signoff-4 ended SIGNOFF OPEN with one item open, which is given under Caveats.
+Figures marked signoff-5 come from that sign-off run of release 1.0 (route-6 at commit 8c0b0bc), which judged the closed block and its Vt recovery and gave SIGNOFF PASS for both. Figures for the recovered block, which the views describe, are given where they differ.
 
 .. image:: images/layout.png
    :width: 600
 
-The picture shows the placed cells coloured by unit, without fill, decap and taps, and the eight macros by name. ``make picture`` draws it from the Vt-recovered DEF. The copy now in the repository was drawn from the final DEF of signoff-4.
+The picture shows the placed cells coloured by unit, without fill, decap and taps, and the eight macros by name. ``make picture`` draws it from the Vt-recovered DEF of route-6.
 
 Outline and notch
 -----------------
@@ -51,7 +51,7 @@ VSS   24.68, 78.68                25, 75, 125, 175, 225
 VSS   121.88, 175.88, 229.88      25, 75
 ====  ==========================  ===========================
 
-Fed at these points, the block's static drop is 2.28% on VDD and 2.18% on VSS against its limit of 3% per rail, and its power at TT on the bench's workload is 87.1 mW (signoff-4, both estimates, with 4 mW for each SRAM macro). The four copies then draw about 348 mW (estimate). The block's drop and the chip grid's drop to these points add, so the chip's part must be budgeted with the block's. Feed every copy at these points or at more of them.
+Fed at these points, the recovered block's static drop is 2.26% on VDD and 2.24% on VSS against its limit of 3% per rail, and its power at TT on the bench's workload is 85.8 mW (signoff-5, both estimates, with the SRAM's typical view). The four copies then draw about 343 mW (estimate). The block's drop and the chip grid's drop to these points add, so the chip's part must be budgeted with the block's. Feed every copy at these points or at more of them.
 
 Clocks and resets
 -----------------
@@ -63,7 +63,7 @@ Port            Function                    Period, func  Period, shift  Uncerta
 ``fabric_clk``  AHB-Lite and register file  2.5 ns        10 ns          75 ps and 8 ps
 ==============  ==========================  ============  =============  ==================================
 
-The two clocks are asynchronous to each other, and every crossing is inside the block. Each clock has its own tree inside the block, and the timing models count each tree's insertion delay into their arcs. At SS the core port registers are clocked at a mean of 321.9 ps after the ``core_clk`` pin (signoff-4). The port budgets count from that arrival, so the top's core clock should reach the registers of the forward predistorter and of the feedback alignment block at about the same time.
+The two clocks are asynchronous to each other, and every crossing is inside the block. Each clock has its own tree inside the block, and the timing models count each tree's insertion delay into their arcs. At SS the core registers are clocked at a mean of 320.4 ps after the ``core_clk`` pin, and every core port register lies within 23.1 ps of that mean (signoff-5). The port budgets count from that arrival, so the top's core clock should reach the registers of the forward predistorter and of the feedback alignment block at about the same time.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each must be held low for at least 20 ns with both clocks running, which covers the synchronizers in both domains and a full handshake. Each goes through a synchronizer in its own domain (three stages in the core, two in the fabric), so the constraints bound the path from the reset pin to it to one period of its clock and check no hold on it. What a reset of one domain alone does is given in the Illimani-DPD interface, section Resets. While ``scan_mode`` is high the reset ports drive the resets directly.
 
@@ -84,12 +84,12 @@ Scan, chains 0 to 7  ``scan_in[7:0]``, ``scan_out[7:0]``                        
 Scan, chain 8        ``scan_in[8]``, ``scan_out[8]``                                                             fabric_clk  1,250 ps     1,250 ps
 ===================  ==========================================================================================  ==========  ===========  ============
 
-In shift mode every port has 4 ns each way at the 10 ns tester clocks (constraints/shift.sdc). Sign-off drives every input from a BUFx4_ASAP7_75t_R and loads every output with 3 fF (signoff/illimani_dpd.toml, ``[[timing.port]]``). Note that ``exp_ready`` also drives the load enable of the export output register through one gate, and the 320 ps budget covers that path too. No input reaches an output through logic alone.
+In shift mode every port has 4 ns each way at the 10 ns tester clocks (constraints/shift.sdc). Sign-off drives every input from a BUFx4_ASAP7_75t_R and loads every output with 3 fF (the sign-off design settings, ``[[timing.port]]``). Note that ``exp_ready`` also drives the load enable of the export output register through one gate, and the 320 ps budget covers that path too. No input reaches an output through logic alone.
 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (SDFH, inverting output only), and the project's scan shift check traced 8,811 of them on nine chains on the final netlist of signoff-4. Chains 0 to 7 hold core flip-flops and are clocked by ``core_clk``, and chain 8 holds fabric flip-flops on ``fabric_clk``. Each chain stays inside one clock domain, and no chain ends on a synchronizer's first stage. In functional operation tie or drive ``scan_en`` and ``scan_mode`` low. For shift, drive both high and run both clocks at 10 ns. Each chain inverts its data an odd or even number of times. The flow's scan report (reports/scan_chains.txt in the build folder) gives each chain's length and its first and last flip-flop, and ``make scan-shift`` reports which chains invert. Each of the four copies brings its own nine chains.
+Every flip-flop is a scan flip-flop (SDFH, inverting output only), and the project's scan shift check traced 8,811 of them on nine chains on the final and on the recovered netlist of route-6. Chains 0 to 7 hold core flip-flops and are clocked by ``core_clk``, and chain 8 holds fabric flip-flops on ``fabric_clk``. Each chain stays inside one clock domain, and no chain ends on a synchronizer's first stage. In functional operation tie or drive ``scan_en`` and ``scan_mode`` low. For shift, drive both high and run both clocks at 10 ns. Each chain inverts its data an odd or even number of times. The flow's scan report (reports/scan_chains.txt in the build folder) gives each chain's length and its first and last flip-flop, and ``make scan-shift`` reports which chains invert. Each of the four copies brings its own nine chains.
 
 Views
 -----
@@ -120,8 +120,8 @@ Every copy uses the same views. Each has its own capture port from its feedback 
 Caveats
 -------
 
-* The block is not signed off. At SS the export output registers behind their clock gate are clocked up to 369.2 ps, 47.3 ps after the 321.9 ps mean of the core port registers, against sign-off's window of 45.2 ps (signoff-4). They are inside the window at TT (32.1 ps) and FF (23.6 ps). Setup and hold against the export budgets pass at every corner.
-* The figures in this guide are those of signoff-4, on the database before the Vt recovery. The views are built from the recovered database, so figures measured on them can differ.
+* The clock slew at TT is 59.0 ps on the recovered block against a limit of 60 ps, on one register of the update unit.
+* The views are built from the recovered database of route-6. Timing figures of the closed block differ from them by at most a few picoseconds (signoff-5).
 * ``fakeram_256x128`` has a typical view only. Its delays are derated by 10% each way and its setup and hold checks by 10%, at every corner. The timing models, the IR drop and the power therefore rest on that view in part and are estimates. No port path passes through a macro (``make views`` counts them), so the macros' view reaches the models only through their load on the clock trees.
 * The GDS holds the eight SRAMs as empty cells, because the platform has no layout for ``fakeram_256x128``. Sign-off's DRC and LVS read this GDS.
 * The four-state reset check (``make reset-xcheck``) runs on the synthesized netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).

@@ -196,3 +196,33 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0 router, 0 judged deck markers
      - 11,214
      - signoff-4.rst
+   * - tree-1
+     - 28e4915 (trials before it)
+     - clock tree, from route-5's scan database
+     - +0.8
+     - 0
+     - -18.4 (FF, before routing)
+     -
+     -
+     - 22,057 (after the tree)
+     - tree-1.rst
+   * - route-6
+     - 8c0b0bc
+     - make signoff from a clean clone: GDS, Vt recovery, views
+     - +7.7
+     - 0
+     - +30.8 SS, +9.0 FF
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,989
+     - signoff-5.rst
+   * - signoff-5
+     - route-6 at 8c0b0bc
+     - sign-off of the closed block and of its Vt recovery, with --record: SIGNOFF PASS both
+     - +7.7 / +7.8
+     - 0
+     - +9.0 / +12.4 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,989
+     - signoff-5.rst, vt-eco.rst
