@@ -30,12 +30,12 @@ pdn_inputs := $(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs := $(FLOW)/pdn.odb flow/scan.tcl $(SETTINGS)
 global_place_inputs := $(FLOW)/scan.odb flow/global_place.tcl flow/timing.tcl $(SETTINGS) constraints/func.sdc
 place_inputs := $(FLOW)/global_place.odb flow/place.tcl flow/timing.tcl $(SETTINGS) constraints/func.sdc
-cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
-global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
+cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
+global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
 fill_inputs := $(FLOW)/global_route.odb flow/fill.tcl $(SETTINGS)
 detail_route_inputs := $(FLOW)/fill.odb flow/detail_route.tcl $(SETTINGS)
-eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
-touchup_inputs := $(FLOW)/eco.odb flow/touchup.tcl flow/corners.tcl $(SETTINGS) constraints/func.sdc
+eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
+touchup_inputs := $(FLOW)/eco.odb flow/touchup.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
 final_inputs := $(FLOW)/touchup.odb flow/final.tcl $(SETTINGS)
 
 .PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan congestion-map worst-paths report-units clean-flow FORCE
@@ -147,7 +147,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/check_gds.py
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
 # Each run writes its figures to runs/signoff.csv, one after the other.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers
+SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers clock-tree hold-pairs tree-picture timing-agreement timing-agreement-vt
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -188,9 +188,10 @@ congestion-map: $(FLOW)/final.odb
 	DATABASE=$(FLOW)/final.odb IMAGE=$(REPORTS)/congestion.png REPORT=$(REPORTS)/congestion.txt \
 		$(OPENROAD) -python -no_init -exit scripts/congestion_map.py
 
-# Worst setup and hold path of each mode and corner from the last sign-off run
+# Worst setup and hold path of each func corner from the last sign-off run, with clocks expanded
+WORST_PATHS ?= $(REPORTS)/worst_paths.txt
 worst-paths:
-	python3 scripts/timing_excerpts.py $(SIGNOFF_OUT) $(REPORTS)/worst_paths.txt
+	python3 scripts/timing_excerpts.py $(SIGNOFF_OUT) $(WORST_PATHS)
 
 # Cells by unit and floorplan region on the placed database
 report-units: $(FLOW)/place.odb
@@ -202,5 +203,7 @@ clean-flow:
 	rm -f $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/klayout.lyt $(FLOW)/route.guide
 	rm -rf $(LOGS) $(REPORTS) $(VIEWS)
 include mk/checks.mk
+include mk/tree.mk
+include mk/agreement.mk
 include mk/views.mk
 include mk/vt.mk

@@ -1,7 +1,7 @@
 Illimani-DPD design review
 ==========================
 
-The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. Findings R1 to R10 come from the first reading, and S1 to S4 from a second reading of the plan. Each row gives the failing case, its severity, the change made and the testbench run or flow run that covers it. Run names are those of the testbench (``+test=NAME``) and of the run records in runs/.
+The plan was checked against the requirements in two independent readings, made apart from the writing of the plan, each of which worked concrete cases through it. Findings R1 to R10 come from the first reading, and S1 to S4 from the second. Each row gives the failing case, its severity, the change made and the testbench run or flow run that covers it. Run names are those of the testbench (``+test=NAME``) and of the run records in runs/.
 
 First reading
 -------------

@@ -4,8 +4,7 @@ source flow/settings.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $out/place.odb
-source flow/corners.tcl
-read_sdc constraints/func.sdc
+source flow/scenes.tcl
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the tree.
@@ -20,13 +19,212 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
 
-# Build both trees from LVT buffers.
+# Clone each clock gate for every compact group of its registers, so that the gates stand at the leaves of the tree.
+# Below a gate with 1,591 registers the builder put three buffer levels and 165 ps at SS, and padded every other
+# branch to match, so the core clock reached its registers 320 ps after the pin at sign-off (runs/tree-2.rst).
+set gate_group_limit 16
+set gate_group_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+proc split_group {sinks limit span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                [split_group [lrange $sorted $half end] $limit $span]]
+}
+set clones 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && ![regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+            lassign [$load getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    set groups [split_group $sinks $gate_group_limit $gate_group_span]
+    $gate swapMaster $gate_master
+    set master $gate_master
+
+    # Keep the first group on the gate, and hang each other group on a clone at its centre
+    set index 0
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+            incr index
+            continue
+        }
+        set clone [odb::dbInst_create $block $master [$gate getName]_clone$index]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$output getName]_clone$index]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr index
+        incr clones
+    }
+    puts "cts: clock gate [$gate getName] with [llength $sinks] registers split into [llength $groups] groups"
+}
+puts "cts: $clones clock gate clones added"
+detailed_placement
+
+# Buffer the enable nets, which now reach every clone, and leave the clock nets to the tree builder
+set clock_nets [get_nets {core_clk fabric_clk}]
+set_dont_touch $clock_nets
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $clock_nets
+detailed_placement
+
+# Build the core clock trunk by hand, a tree of four levels of four below a root at the middle of the sinks.
+# Each node stands at the centre of the sinks of its quarter, and each tap drives the clock gates and free registers of its
+# own square. The builder's two-layer tree took 9 to 11 cells from the pin to a register (runs/tree-2.rst).
+set trunk_masters [lmap name {BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    [ord::get_db] findMaster $name
+}]
+set free_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_limit 12
+set tap_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round(($macro_halo_um + 1.0) * $dbu)}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# Return a location beside any macro that covers the given one
+proc clear_of_macros {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        }
+    }
+    return [list $x $y]
+}
+
+# Return the centre of a list of sinks
+proc sink_centre {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Place a trunk buffer at the centre of its sinks, fed from net, and return its output net
+proc trunk_buffer {master name net x y} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [clear_of_macros $x $y] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# Build one node of the trunk over sinks and the nodes below it.
+# The last level splits each quarter among taps of a few sinks each, all fed from the node above.
+proc trunk_node {net sinks depth path} {
+    global trunk_masters free_master trunk_counts tap_limit tap_span
+    if {$depth == [llength $trunk_masters] - 1} {
+        set index 0
+        foreach group [split_group $sinks $tap_limit $tap_span] {
+            lassign [sink_centre $group] x y
+            set output [trunk_buffer [lindex $trunk_masters $depth] clkbuf_trunk${depth}_${path}_$index $net $x $y]
+            dict incr trunk_counts $depth
+            set free {}
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    $iterm connect $output
+                } else {
+                    lappend free $sink
+                }
+            }
+            if {[llength $free]} {
+                lassign [sink_centre $free] free_x free_y
+                set free_net [trunk_buffer $free_master clkbuf_free_${path}_$index $output $free_x $free_y]
+                foreach sink $free {
+                    [lindex $sink 0] connect $free_net
+                }
+            }
+            incr index
+        }
+        return
+    }
+    lassign [sink_centre $sinks] x y
+    set name [expr {$depth == 0 ? "clkbuf_0_core_clk" : "clkbuf_trunk${depth}_$path"}]
+    set output [trunk_buffer [lindex $trunk_masters $depth] $name $net $x $y]
+    dict incr trunk_counts $depth
+    set quarters [dict create]
+    foreach sink $sinks {
+        set key [expr {([lindex $sink 1] >= $x ? 1 : 0) + ([lindex $sink 2] >= $y ? 2 : 0)}]
+        dict lappend quarters $key $sink
+    }
+    dict for {key group} $quarters {
+        trunk_node $output $group [expr {$depth + 1}] ${path}$key
+    }
+}
+
+# Collect the core clock's sinks, then hang them on the trunk behind a buffer at the pin
+set core_net [$block findNet core_clk]
+set trunk_sinks {}
+foreach iterm [$core_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend trunk_sinks [list $iterm $x $y]
+}
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + round(3 * $dbu)}]
+set trunk_net [trunk_buffer [lindex $trunk_masters 0] clkbuf_port_core_clk $core_net $port_x $port_y]
+set trunk_counts [dict create]
+trunk_node $trunk_net $trunk_sinks 0 ""
+puts "cts: core clock trunk with [llength $trunk_sinks] sinks, buffers by level [dict values $trunk_counts]"
+detailed_placement
+
+# Build the fabric clock tree from LVT buffers.
 # Dummy loads are left out, because with two corners loaded the builder finds no layout for its dummy inverter (CTS-0118).
 set root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -clk_nets {fabric_clk} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-    -distance_between_buffers 80 -dont_use_dummy_load -repair_clock_nets
+    -distance_between_buffers 80 -dont_use_dummy_load
 
 # Return the nets below a clock net, through buffers and inverters but not through clock gates
 proc tree_nets {net} {
@@ -52,9 +250,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+
 # Read the constraints again, so the port budgets count from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/scenes.tcl
 
 # Hang each SRAM on the register tree through a buffer of its own beside its clock pin.
 # The buffer is fed from the tree net whose arrival, with the wire to the macro, comes nearest the registers' mean arrival.
@@ -65,9 +264,12 @@ set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffer_delay 25.0
 set wire_delay_per_um 0.2
 
+# Tree nets are tapped only near their driver, since a long wire hung on the trunk slows every branch below it
+set tap_reach_um 60.0
+
 # Return the tree net below root whose estimated arrival at the clock pin of inst comes nearest target
 proc pick_source {inst root target} {
-    global dbu buffer_delay wire_delay_per_um
+    global dbu buffer_delay wire_delay_per_um tap_reach_um
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set best ""
     foreach net [tree_nets $root] {
@@ -87,7 +289,7 @@ proc pick_source {inst root target} {
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         set arrival [expr {[get_property $pin arrival_max_rise] + $wire_delay_per_um * $distance + $buffer_delay}]
-        set miss [expr {abs($arrival - $target) + 0.1 * $distance}]
+        set miss [expr {abs($arrival - $target) + 0.1 * $distance + ($distance > $tap_reach_um ? 1000.0 * $distance : 0.0)}]
         if {$best eq "" || $miss < $best_miss} {
             lassign [list $net $miss] best best_miss
         }
@@ -151,6 +353,31 @@ dict for {inst root} $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# Clock each SRAM ahead of the registers that launch into it, by what hold at its input pins needs and setup allows.
+# The macro's view asks 50 ps of hold at every corner, which the data paths would otherwise take from delay buffers.
+# A shift at SS comes to about 0.6 of itself at FF.
+set setup_reserve 40.0
+set hold_reserve 10.0
+set fast_ratio 0.6
+proc worst_input_slack {inst check scene} {
+    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set worst 1e9
+    foreach path [find_timing_paths -to $pins -path_delay $check -scenes $scene -group_path_count 1000 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+dict for {inst buffer} $buffers {
+    set setup [worst_input_slack $inst max ss]
+    set hold_slow [worst_input_slack $inst min ss]
+    set hold_fast [worst_input_slack $inst min ff]
+    set need [expr {max($hold_reserve - $hold_slow, ($hold_reserve - $hold_fast) / $fast_ratio)}]
+    set shift [expr {max(0.0, min($need, $setup - $setup_reserve))}]
+    dict set targets $inst [expr {[dict get $targets $inst] - $shift}]
+    puts [format "cts: %s inputs with setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, clocked %.1f ps earlier" \
+              [$inst getName] $setup $hold_slow $hold_fast $shift]
+}
+
 # Move each buffer input once more, by what the first choice missed
 dict for {inst buffer} $buffers {
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
@@ -164,10 +391,6 @@ dict for {inst buffer} $buffers {
               [$inst getName] $arrival [$first getName] [$source getName] $target]
 }
 
-# Buffer the long SRAM clock wires
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 80
-detailed_placement
 estimate_parasitics -placement
 
 # Where the tree has no net late enough, put delay buffers ahead of the SRAM's own buffer, in two rounds:
@@ -258,6 +481,18 @@ proc remove_unloaded {net} {
     }
 }
 
+# Return the distance in um from the driver of a net to a pin, or 0 for a port
+proc driver_distance {net iterm} {
+    global dbu
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0.0
+    }
+    set box [$driver getBBox]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    return [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+}
+
 # Return the estimated arrival at a pin if it were fed from net
 proc arrival_from {net iterm} {
     global dbu wire_delay_per_um
@@ -319,6 +554,9 @@ dict for {gate entries} $branches {
     set best [$input getNet]
     set best_spread [expr {max(abs($low), abs($high))}]
     foreach net [lrange [nets_above $input] 1 end] {
+        if {[driver_distance $net $input] > $tap_reach_um} {
+            continue
+        }
         set shift [expr {[arrival_from $net $input] - $current}]
         set spread [expr {max(abs($low + $shift), abs($high + $shift))}]
         if {$spread < $best_spread - 3.0} {
@@ -352,6 +590,9 @@ dict for {pin interface} [port_registers] {
     set best $old
     set best_late $late
     foreach net [lrange [nets_above $input] 1 end] {
+        if {[driver_distance $net $input] > $tap_reach_um} {
+            continue
+        }
         set shifted [expr {$late + [arrival_from $net $input] - $arrival}]
         if {abs($shifted) < abs($best_late) - 3.0} {
             lassign [list $net $shifted] best best_late
@@ -377,8 +618,13 @@ dict for {clock values} $arrivals {
               $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
 }
 
+# Read the constraints once more, since the SRAM buffers and the port-register step moved the mean arrivals
+source flow/scenes.tcl
+
 puts "cts: before repair, setup [sta::worst_slack -max -scene ss] ps at SS,\
       hold [sta::worst_slack -min -scene ss] ps at SS and [sta::worst_slack -min -scene ff] ps at FF"
+
+write_db $out/cts_tree.odb
 
 # Repair setup at SS, then hold at both corners.
 # A margin of 10 ps left 20 scan-input paths up to 8.9 ps short at FF with extracted parasitics (runs/signoff-1.rst),

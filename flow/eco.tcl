@@ -5,9 +5,7 @@ set out $::env(BUILD_DIR)
 set reports $out/reports
 set_thread_count $threads
 read_db $out/detail_route.odb
-source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/scenes.tcl
 set block [ord::get_db_block]
 source flow/routed_repair.tcl
 
@@ -23,17 +21,24 @@ proc extract_and_read {spef} {
 }
 
 extract_and_read $out/eco_routed.spef
+
+# Read the constraints on the extracted wires, so that the port budgets count from each corner's mean
+set ::clock_tree_built 1
+source flow/scenes.tcl
 report_slack eco "routed"
 
 # Leave a clean routed database as it is
 set clean [expr {[sta::worst_slack -max -scene ss] >= 0 && [sta::worst_slack -min -scene ss] >= 3
                  && [sta::worst_slack -min -scene ff] >= 3 && [sta::max_slew_violation_count] == 0
                  && [sta::max_capacitance_violation_count] == 0}]
-# extract_parasitics drops the router's patches from the database in memory, so the routed database is copied as it is
+# extract_parasitics drops the router's patches from the database in memory, so the routed database is copied as it is,
+# dated now so that make takes it as built
 if {$clean} {
     puts "eco: nothing to repair"
     file copy -force $out/eco_routed.spef $out/eco.spef
     file copy -force $out/detail_route.odb $out/eco.odb
+    file mtime $out/eco.odb [clock seconds]
+    file mtime $out/eco.spef [clock seconds]
     puts "eco written"
     exit
 }

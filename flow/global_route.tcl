@@ -5,16 +5,16 @@ set out $::env(BUILD_DIR)
 set reports $out/reports
 set_thread_count $threads
 read_db $out/cts.odb
-source flow/corners.tcl
+source flow/scenes.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/scenes.tcl
 
 # Buffer the scan enable, which reaches every scan flop.
 # Case analysis holds it constant in the functional mode, and repair_design leaves a constant net alone.
-unset_case_analysis [get_ports scan_en]
+in_every_mode {unset_case_analysis [get_ports scan_en]}
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+in_every_mode {set_case_analysis 0 [get_ports scan_en]}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

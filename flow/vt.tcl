@@ -6,15 +6,15 @@ set reports $out/reports
 set_thread_count $threads
 set started [clock seconds]
 read_db $out/final.odb
-source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/scenes.tcl
 set block [ord::get_db_block]
 
 # Time on the wires that the touch-up stage extracted, since the swaps change no wire
 foreach corner {ss ff} {
     read_spef -corner $corner $out/touchup.spef
 }
+set ::clock_tree_built 1
+source flow/scenes.tcl
 
 set flavor_names {L LVT R RVT SL SLVT}
 proc flavor_of {master_name} {
@@ -183,11 +183,9 @@ foreach candidate $candidates {
 }
 
 # Note the endpoints under the guard bands, which may keep but not lose their slack.
-# Paths from input ports get a wider band: sign-off times each corner in a session of its own, and there the
-# input delays count from another register near the mean arrival, 13.4 ps later at SS on the closed block.
+# Paths from input ports are searched apart, since an endpoint's worst path may start elsewhere.
 # A path end lives only until the next search, so its cells are taken at once.
 set setup_guard 15.0
-set input_guard 40.0
 set hold_guard 10.0
 proc path_cells {end} {
     set names {}
@@ -200,10 +198,10 @@ proc path_cells {end} {
     return [lsort -unique $names]
 }
 proc failing_ends {floors} {
-    global setup_guard input_guard hold_guard
+    global setup_guard hold_guard
     set failing {}
     set inputs [list -from [all_inputs -no_clocks]]
-    foreach {check scene guard start} [list max ss $setup_guard {} max ss $input_guard $inputs \
+    foreach {check scene guard start} [list max ss $setup_guard {} max ss $setup_guard $inputs \
                                            min ss $hold_guard {} min ff $hold_guard {}] {
         foreach end [find_timing_paths {*}$start -path_delay $check -scenes $scene -group_path_count 1000000 \
                          -endpoint_path_count 1 -slack_max $guard] {
@@ -224,8 +222,7 @@ foreach item [failing_ends $floors] {
         dict set floors $key $slack
     }
 }
-puts "vt: [dict size $floors] endpoints start under the guard bands of $setup_guard ps (setup), $input_guard ps (setup from\
-      inputs) and $hold_guard ps (hold)"
+puts "vt: [dict size $floors] endpoints start under the guard bands of $setup_guard ps (setup) and $hold_guard ps (hold)"
 
 # Worst slack of a cell over its pins, for setup at SS
 proc cell_slack {sta_inst pins} {
