@@ -262,3 +262,64 @@ The measurements point to these causes of the 320 ps of insertion delay and the 
 5. The balancing is coarse. Branch means spread over 82 ps at SS, which makes most of the register skew, and the free branch arrives 22 ps after the mean through a chain of eight delay buffers and its own tree (about 13 buffers in all).
 6. The SRAM clocks land late. The bank tables are clocked 7 to 66 ps after their own registers, and before repair they make 92 of the 100 worst hold paths at FF.
 7. Launch and capture paths share only the top 50 to 110 ps of the tree, so hold between branches sees the full difference of their unshared parts, and the 5% derates work on 330 to 450 ps of unshared clock. At a scan input nothing is shared, and the derates work on the whole insertion delay.
+
+Trials
+------
+
+Each trial ran the clock stage (flow/cts.tcl, changed as the table says) on route-6's placed database at 2 to 4 threads. The columns give the core clock registers' insertion delay at SS with the placement estimate, as ``make clock-tree`` measures it on the database written before timing repair (``cts_tree.odb``), and the worst slack just before repair. Release 1.0's clock stage measures 343.6 ps mean and 110.4 ps skew on the same basis, against 320.5 and 97.9 ps after routing.
+
+=====  ============================================================  ======  ======  ======  ======  =======  =======  =======
+Trial  Change                                                        Min     Mean    Max     Skew    Setup    Hold     Hold
+                                                                                                     SS       SS       FF
+=====  ============================================================  ======  ======  ======  ======  =======  =======  =======
+t1     gates with over 160 registers cloned (42 clones), builder     301.8   367.8   432.6   130.8   -609.2   -93.0    -68.7
+t2     gates cloned at 128 registers or 50 um (144 clones)           289.2   345.0   407.1   117.9   -856.4   -62.6    -47.3
+t3     as t2, builder's gate clusters of 6 within 60 um              277.4   338.0   383.2   105.8   -811.6   -76.9    -59.8
+t4     a clone for every 24 registers within 30 um (666), ICGx2      302.7   351.4   398.6   95.9    -135.5   -63.0    -57.8
+t5     as t4, ICGx4, no tree below the clones (-clk_nets)            227.0   282.1   337.0   110.0   -61.2    -49.8    -62.1
+t7     as t5, SRAMs clocked early, enables buffered after the tree   227.0   309.4   363.2   136.2   -75.7    -105.8   -71.1
+t8     as t7, BUFx24 in the buffer list, gate clusters of 8 in 40 um 236.4   328.2   406.7   170.3   -125.0   -124.4   -85.6
+t9     as t7, root BUFx24, buffers every 50 um                       248.7   314.1   350.9   102.2   -72.6    -57.9    -43.0
+t10    as t7, enables buffered before the tree, clock nets kept      227.0   309.4   362.6   135.6   -75.7    -105.7   -71.0
+t11    as t10, hand-built trunk of three levels of four              225.8   288.7   354.8   129.0   -84.9    -82.0    -54.5
+t12    as t11, taps of at most 12, no clock-net wire repair          252.4   306.3   379.9   127.5   -98.3    -67.4    -70.6
+t14    as t12, four levels, SRAM buffers fed from within 60 um       253.9   285.8   314.9   61.0    -41.4    -41.7    -36.3
+t15    as t14, a clone for every 16 registers (747 clones)           253.6   284.9   314.2   60.6    -37.2    -43.7    -37.5
+t16    as t15, ICGx6p67DC clones                                     252.0   283.5   312.9   60.9    -65.6    -55.6    -44.9
+=====  ============================================================  ======  ======  ======  ======  =======  =======  =======
+
+t6 (as t5 with clones of 16 registers within 25 um, ICGx3 and the builder's gate clusters of 12 within 40 um) gave 294.2 ps mean and 140.3 ps skew. t13 (as t14 with taps of 24) stopped when no tree net lay within reach of a capture macro's clock buffer. The stage now takes the nearest net in that case.
+
+The first three trials kept the builder's two-layer tree and only cut the gates' subtrees. They moved the mean by less than 6 ps, because the builder then built a deeper trunk over the gates and padded it with up to 87 delay buffers. t5 put the clock gates at the leaves: every clone drives its registers directly, and the builder builds only the trunk to the clones and the free registers. The mean fell by 62 ps, and the skew stayed, because the builder's trunk ran up to eight cells deep (two wire repair buffers on the port route, an unbalanced H-tree over 696 gates with clusters of four across up to 168 um, and wire repair buffers inside it). t7 to t10 showed how much of that was the builder's own choice of topology: moving one repair_design call changed the mean by 27 ps.
+
+From t11 on, the stage builds the core clock's trunk itself. A BUFx24 beside the pin drives the root at the centre of the sinks, which drives four nodes at the centres of the sinks of its quarters, and so on for four levels. Each quarter of the last level is split among taps (BUFx16f) of at most 12 sinks within 30 um, and each tap drives its clock gate clones directly and the free registers of its square through one BUFx4, which stands in for a gate's delay. t12 showed that the SRAM clock buffers, hung on trunk nets up to 150 um away, loaded the root with 200 ps slews. They now take a tree net within 60 um of their pin, and delay buffers make up the rest. With that, t14 halved the skew (61 ps) and kept 58 ps off the mean.
+
+Every register then sits seven cells from the pin (port buffer, root, three trunk levels, tap, clock gate). The latency of t15's slowest path at SS, with the placement estimate, splits as 36 ps in the port buffer, 12 ps of wire to the root, 41 ps in the root, 44, 43 and 34 ps in the three trunk levels (their inputs see up to 64 ps of slew on 60 to 76 um of wire), 29 ps in the tap and 45 to 51 ps in the clock gate.
+
+SRAM clocks
+-----------
+
+Each SRAM's clock buffer is first fed from the tree net nearest the register mean of its bank (the capture macros, of all registers). The stage then reads the worst setup slack at SS and the worst hold slack at SS and FF over the macro's input pins, and clocks the macro earlier by the hold that its inputs miss plus 10 ps (a shift at SS counts as 0.6 of itself at FF), as far as setup keeps 40 ps. On t15 the eight macros were moved 5 to 92 ps earlier. Their read paths had 386 ps or more of setup slack, so only the write paths pay.
+
+Hold buffers
+------------
+
+``make hold-buffers`` on t15's clock-stage database, against route-6's:
+
+=================================  ==================  ==================
+Kind                               route-6, buffers    t15, buffers
+=================================  ==================  ==================
+Scan hop across gated branches     275                 1,521
+Scan hop within one branch         1,366               170
+Functional path                    3,372               493
+Shared by several kinds            681                 227
+Input port                         442                 605
+Total                              6,136               3,016
+=================================  ==================  ==================
+
+Functional hold buffers fell from 3,372 to 493, and the SRAM pins among their endpoints from 811 to 335. The scan hops now count most of their buffers as across gated branches, because a gate's clones count as branches of their own: 3,324 of the 8,802 hops cross from one clone to another. Hold before repair improved from -58.4 to -37.5 ps at FF.
+
+Not tried
+---------
+
+The trials did not route. Clock wires are estimated on M5 (19 ohm/um), while the router uses M5 to M7. Restricting the trunk to M6 and M7 (12 ohm/um), a scan order that follows the clones, and skew balancing of the taps after the tree were not tried. The trials ran the sign-off checks equiv, structure and crossings once, on t14's clock-stage database, and all three passed with the 666 clones.

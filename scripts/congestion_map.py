@@ -2,50 +2,22 @@
 
 import bisect
 import os
-import struct
-import sys
-import zlib
 
 import odb
+
+from layout_image import environment, failer, read_block, write_png
+from layout_image import label as draw_label
 
 TILE_UM = 5.0
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 TILE_PIXELS = 15
 
 
-def fail(message):
-    print(f"congestion_map: error: {message}", file=sys.stderr)
-    sys.stdout.flush()
-    sys.stderr.flush()
-    sys.exit(1)
-
-
-def environment(name):
-    value = os.environ.get(name)
-    if not value:
-        fail(f"environment variable {name} is not set")
-    return value
-
-
-database_path = environment("DATABASE")
-image_path = environment("IMAGE")
-report_path = environment("REPORT")
-
-# Read the database
-if not os.path.isfile(database_path):
-    fail(f"no database at {database_path}")
-
-# Check the header first, because read_db aborts the whole process on a file that is not a database
-with open(database_path, "rb") as handle:
-    if handle.read(8) != b"EHTABDAN":
-        fail(f"{database_path} is not an OpenDB database")
-print(f"reading {database_path}")
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
-chip = database.getChip()
-block = chip.getBlock() if chip else None
-if block is None:
-    fail(f"{database_path} holds no block")
+fail = failer("congestion_map: error: ")
+database_path = environment("DATABASE", fail)
+image_path = environment("IMAGE", fail)
+report_path = environment("REPORT", fail)
+database, block = read_block(database_path, fail, "")
 tech = database.getTech()
 units = block.getDbUnitsPerMicron()
 
@@ -255,20 +227,8 @@ bar_height = map_height // 2
 for y in range(bar_height):
     fill(bar_left, bar_top + y, bar_left + bar_width, bar_top + y + 1, colour(1 - y / (bar_height - 1)))
 
-GLYPHS = {
-    "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
-    "5": ["111", "100", "111", "001", "111"], "%": ["101", "001", "010", "100", "101"],
-}
-
-
 def label(text, x, y, scale=2):
-    for glyph in text:
-        for row_index, bits in enumerate(GLYPHS[glyph]):
-            for column_index, bit in enumerate(bits):
-                if bit == "1":
-                    fill(x + column_index * scale, y + row_index * scale,
-                         x + (column_index + 1) * scale, y + (row_index + 1) * scale, (0, 0, 0))
-        x += 4 * scale
+    draw_label(fill, text, x, y, scale)
 
 
 for text, fraction in (("100%", 1.0), ("50", 0.5), ("0", 0.0)):
@@ -278,18 +238,7 @@ for text, fraction in (("100%", 1.0), ("50", 0.5), ("0", 0.0)):
 
 
 # Write the PNG
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-png = (b"\x89PNG\r\n\x1a\n"
-       + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-       + chunk(b"IDAT", zlib.compress(raw, 9))
-       + chunk(b"IEND", b""))
-os.makedirs(os.path.dirname(os.path.abspath(image_path)), exist_ok=True)
-with open(image_path, "wb") as handle:
-    handle.write(png)
+write_png(image_path, pixels, width, height)
 print(f"wrote {image_path} ({width} x {height} px)")
 
 # Write the report

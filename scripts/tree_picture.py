@@ -1,48 +1,19 @@
 # Clock tree picture
 
-import os
-import struct
-import sys
-import zlib
-
 import odb
+
+from layout_image import environment, failer, read_block, write_png
+from layout_image import label as draw_label
 
 CLOCKS = ["core_clk", "fabric_clk"]
 SIZE = 1200
 MARGIN = 12
 
 
-def fail(message):
-    print(f"FAIL tree picture: {message}")
-    sys.stdout.flush()
-    sys.exit(1)
-
-
-def environment(name):
-    value = os.environ.get(name)
-    if not value:
-        fail(f"environment variable {name} is not set")
-    return value
-
-
-database_path = environment("DATABASE")
-image_path = environment("IMAGE")
-
-# Read the database
-if not os.path.isfile(database_path):
-    fail(f"no database at {database_path}")
-
-# Check the header first, because read_db aborts the whole process on a file that is not a database
-with open(database_path, "rb") as handle:
-    if handle.read(8) != b"EHTABDAN":
-        fail(f"{database_path} is not an OpenDB database")
-print(f"tree picture: reading {database_path}")
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
-chip = database.getChip()
-block = chip.getBlock() if chip else None
-if block is None:
-    fail(f"{database_path} holds no block")
+fail = failer("FAIL tree picture: ")
+database_path = environment("DATABASE", fail)
+image_path = environment("IMAGE", fail)
+database, block = read_block(database_path, fail, "tree picture: ")
 
 
 def cell_kind(inst):
@@ -222,23 +193,8 @@ for clock, kind, level, point, root in sorted(tree_cells, key=lambda cell: cell[
         mark(point, 3, level_colour(level))
 
 # Draw the legend of levels in the notch, one numbered swatch a level
-DIGITS = {
-    "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
-    "2": ["111", "001", "111", "100", "111"], "3": ["111", "001", "111", "001", "111"],
-    "4": ["101", "101", "111", "001", "001"], "5": ["111", "100", "111", "001", "111"],
-    "6": ["111", "100", "111", "101", "111"], "7": ["111", "001", "010", "010", "010"],
-    "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
-}
-
-
 def label(text, x, y, scale=3):
-    for glyph in text:
-        for row_index, bits in enumerate(DIGITS[glyph]):
-            for column_index, bit in enumerate(bits):
-                if bit == "1":
-                    fill(x + column_index * scale, y + row_index * scale,
-                         x + (column_index + 1) * scale, y + (row_index + 1) * scale, (0, 0, 0))
-        x += 4 * scale
+    draw_label(fill, text, x, y, scale)
 
 
 notch = [blockage.getBBox() for blockage in block.getBlockages()]
@@ -256,18 +212,7 @@ if notch:
 
 
 # Write the PNG
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-png = (b"\x89PNG\r\n\x1a\n"
-       + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-       + chunk(b"IDAT", zlib.compress(raw, 9))
-       + chunk(b"IEND", b""))
-os.makedirs(os.path.dirname(os.path.abspath(image_path)), exist_ok=True)
-with open(image_path, "wb") as handle:
-    handle.write(png)
+write_png(image_path, pixels, width, height)
 counts = {kind: sum(1 for cell in tree_cells if cell[1] == kind) for kind in ("buffer", "inverter", "gate")}
 print(f"tree picture: {counts['buffer']} buffers, {counts['inverter']} inverters, {counts['gate']} clock gates, "
       f"{len(leaf_groups)} leaf nets")
