@@ -184,7 +184,7 @@ Clock            Port           Period                                Domain
 ``fabric_clk``   ``fabric_clk`` 2.5 ns, asynchronous to the core      AHB slave and register file
 ===============  =============  ====================================  ========================================
 
-Port budgets count from each clock's mean arrival at its registers, so every register on a port path must be clocked within 45.2 ps of that mean at every corner (5% of the core period). The tree builder balances a gated branch against the whole clock with delay buffers ahead of its clock gate, and it can leave a branch of port registers late, as it did the export output registers. After the tree, the clock stage feeds such a gate, and then any single port register still over 20 ps late, from an earlier net on its own path.
+Port budgets count from each clock's mean arrival at its registers, so every register on a port path must be clocked within 45.2 ps of that mean at every corner (5% of the core period). The clock stage builds the core clock's tree itself. Each clock gate is cloned for every compact group of up to 16 of its registers, and each clone stands at its group. A trunk of four levels of four, from a buffer beside the pin, ends in taps that each drive up to 12 clock gates, and the free registers of a tap's square hang on it through one buffer that stands in for a gate's delay. Every register is then seven cells from the pin. Each SRAM is clocked ahead of the registers that launch into it, by what hold at its inputs needs and as far as setup allows. The fabric clock's tree is left to the tree builder. After the tree, the clock stage feeds a clock gate whose registers are mostly port registers, and then any single port register still over 20 ps late, from an earlier net on its own path.
 
 Each reset port goes through a ``dpd_reset_sync`` in its own domain (three flip-flops in the core, two in the fabric), and its output resets the control registers synchronously. ASAP7's scan flip-flop has no asynchronous reset. Datapath registers are not reset and are qualified by valid bits. Each synchronized reset is also passed through a ``dpd_sync`` into the other domain. The core reset clears both ends of both crossings, so a core reset leaves no stale request or acknowledge behind. The fabric reset clears both ends of the status crossing, but it does not touch the command request toggle or the core's copy of it, so a command that was sent before the reset reached the slave runs exactly once and no old toggle can decode as a new command. In scan mode the reset ports drive the resets directly.
 
