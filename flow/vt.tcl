@@ -413,12 +413,17 @@ foreach {from to} {SL L L R} {
     }
 }
 
-# Check the swapped cells' loads once more, now that every batch is in
+# Check the swapped cells' loads once more, now that every batch is in.
+# A later batch can slow a cell's loads after its own batch passed, so such a cell steps back towards its
+# closed flavor until its loads are under the ceiling again.
+set restored 0
 foreach name [dict keys $history] {
-    if {[load_slew $name] > $slew_ceiling} {
-        error "vt: the loads of $name are over $slew_ceiling ps"
+    while {[dict exists $history $name] && [load_slew $name] > $slew_ceiling} {
+        revert $name
+        incr restored
     }
 }
+puts "vt: $restored swaps undone after the last batch for loads over $slew_ceiling ps"
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     report_check_types -max_slew -max_capacitance -violators -verbose
     error "vt: the swaps leave slew or capacitance violations"
