@@ -11,3 +11,8 @@ stage = "final"
 synth = "$out/synth.v"
 odb = "$out/$stage.odb"
 gds = "$out/final.gds"
+
+# power at TT on the workload: 89.27 mW on the closed block of release 1.1, of which the macros take 57.12 mW and the clock tree 7.85 mW
+[[goal]]
+figure = "power_mw"
+max = 89.5
