@@ -24,7 +24,7 @@ First reading
      - Write-backs in slots 0 to 2 of a pass use unreset delta registers, so node (0, 0) drifts and a second pass takes what the first left behind.
      - serious
      - Every update slot has a valid bit, true only for samples 0 to 1,023, and an invalid slot issues no update read or write-back.
-     - ``passes`` (two passes back to back, passes; it fails on an RTL copy that writes back in slots 0 to 2). Gate-level runs from three random starts and all ones pass on the synthesized and the final netlist (sign-off gatesim, 24 of 24, runs signoff-1, signoff-3 and signoff-5 with its Vt recovery; in signoff-2 the final netlist failed the runs from one random start, because the bench judged the AHB response before the first reset had ended)
+     - ``passes`` (two passes back to back, passes; it fails on an RTL copy that writes back in slots 0 to 2). Gate-level runs from three random starts and all ones pass on the synthesized and the final netlist (sign-off gatesim, 24 of 24, runs signoff-1, signoff-3, signoff-5 and signoff-6 with their Vt recoveries; in signoff-2 the final netlist failed the runs from one random start, because the bench judged the AHB response before the first reset had ended)
    * - R3
      - A reset of one domain alone decodes an old toggle as a new command, or raises irq for a completion from before the reset.
      - serious
@@ -59,7 +59,7 @@ First reading
      - The size limit of 100,000 cells passes a netlist three times the estimate.
      - not changed
      - The limit is a ceiling against a runaway netlist, and synthesis settings alone move a count by about half. TAPS, the 53% utilization at RTL freeze and the die area hold the design to its size.
-     - the README's placed-cell figure against 50,000 (68,376 synthesized in synth-3 of efedc2f, 84,721 placed in signoff-3, 81,508 placed in signoff-5 once the scan chains follow the clock-gate branches)
+     - the README's placed-cell figure against 50,000 (68,376 synthesized in synth-3 of efedc2f, 84,721 placed in signoff-3, 81,508 placed in signoff-5 once the scan chains follow the clock-gate branches, 78,416 placed in signoff-6 with the rebuilt clock tree)
    * - R10
      - irq had no checked output budget.
      - minor

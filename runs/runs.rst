@@ -226,3 +226,33 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0 router, 0 judged deck markers
      - 10,989
      - signoff-5.rst, vt-eco.rst
+   * - tree-2
+     - b206c4d (trials before it)
+     - clock tree trials t1 to t16, from route-6's placed database; release 1.0's tree measured
+     - +0.1
+     - 0
+     - +8.5 (FF, before routing)
+     -
+     -
+     -
+     - tree-2.rst
+   * - route-7
+     - b206c4d (stages to final), e7dbc20 (Vt stage)
+     - clock gates cloned to the leaves, hand-built trunk, SRAMs clocked early, constraints read per corner
+     - +8.5
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,860
+     - tree-2.rst, signoff-6.rst
+   * - signoff-6
+     - route-7, clean clone at e7dbc20 moved to f06daf7
+     - sign-off of the closed block and of its Vt recovery, with --record: SIGNOFF PASS both
+     - +8.5 / +8.7
+     - 0
+     - +12.2 / +10.0 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,860
+     - signoff-6.rst, tree-2.rst

@@ -323,3 +323,23 @@ Not tried
 ---------
 
 The trials did not route. Clock wires are estimated on M5 (19 ohm/um), while the router uses M5 to M7. Restricting the trunk to M6 and M7 (12 ohm/um), a scan order that follows the clones, and skew balancing of the taps after the tree were not tried. The trials ran the sign-off checks equiv, structure and crossings once, on t14's clock-stage database, and all three passed with the 666 clones.
+
+After routing
+-------------
+
+t15's clock stage went into the flow unchanged (commit b206c4d) and was routed as route-7. signoff-6 measured it (runs/signoff-6.rst):
+
+===================================  ===================  ===================  ==================
+Figure                               Release 1.0          Release 1.1          Aim
+===================================  ===================  ===================  ==================
+Mean insertion delay at SS           320.5 ps             267.8 ps             240 ps: missed
+Skew at SS                           97.9 ps              61.6 ps              60 ps: missed
+Clock slew at TT                     59.7 ps              38.9 ps              54 ps: met
+Hold buffers after the tree          6,136                3,016                3,068: met
+Port skew at SS                      23.1 ps              27.8 ps              30 ps: met
+Setup WNS at SS                      +7.7 ps              +8.5 ps              +7.7 ps: met
+Hold WNS at SS / TT / FF             +30.8 / +18.3 / +9.0 +28.6 / +19.4 / +12.2 not negative: met
+Clock tree power at TT               5.32 mW              7.85 mW              reported
+===================================  ===================  ===================  ==================
+
+Extraction took 17 ps off the placement estimate's mean (284.9 ps) and 9 ps off its skew (60.6 ps), against 23 and 12 ps on release 1.0. The mean aim was missed by three different attempts at the tree: clones under the builder's own tree (t1 to t3), clones at the leaves under the builder's trunk (t4 to t10), and clones at the leaves under a hand-built trunk (t11 to t16). The best, t15, keeps seven cells of 30 to 45 ps each between the pin and every register. The skew is 1.6 ps over its aim. The trunk is balanced by construction, but the taps carry between 1 and 12 clock gates and the clones between 1 and 16 registers, and no step balances the taps after the tree.

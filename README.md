@@ -3,59 +3,102 @@ Illimani-DPD
 
 Illimani-DPD is the dual-band two-dimensional lookup-table predistortion adapter of a radio-unit transmitter chip. It captures 1,024 aligned pairs of transmitted samples and PA feedback for two bands, trains one 16 x 16 table of complex gains per band and memory tap by per-cell LMS with indirect learning, and exports the trained tables to the forward predistorter that sits in the block's notch. It is one flat ASAP7 block, `illimani_dpd`, with a 904 ps core clock (1.10592 GHz), a 400 MHz AHB-Lite fabric clock and eight `fakeram_256x128` macros. The chip holds four copies.
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is signed off. One `make signoff` from a clean clone at commit 8c0b0bc (flow run route-6, sign-off run signoff-5, runs/signoff-5.rst) gave **SIGNOFF PASS** for the closed block `illimani_dpd` (27 checks passed) and for its Vt recovery `illimani_dpd_vt` (28 checks passed), and every own check passed. The hand-off LEF and Liberty models of that run are committed in views/ and compared by the recovery's `rebuilt` check. `signoff run --release` on both configurations is recorded below under Release runs.
+Release 1.1 is signed off. It rebuilds the clock tree and its hold repair, and the flow now times each corner's port budgets as sign-off does. The RTL, synthesis, floorplan, placement and scan stitching are those of release 1.0. One `make signoff` from a clean clone (flow run route-7, sign-off run signoff-6, runs/signoff-6.rst) gave **SIGNOFF PASS** for the closed block `illimani_dpd` and for its Vt recovery `illimani_dpd_vt`, and every own check passed. The clone was made at commit e7dbc20 and moved to f06daf7 during its repair stage. f06daf7 adds only the views of this release and the power goals, which no flow stage reads. `signoff run --release` then passed on both configurations (Release runs, below).
+
+The clock stage clones every clock gate for each compact group of up to 16 of its registers and hangs the clones and the free registers on a trunk of four levels of four that it builds itself, so every register is seven cells from the pin. It clocks each SRAM ahead of the registers that launch into it, as far as setup allows, to save hold buffers on the SRAM inputs. runs/tree-2.rst measures release 1.0's tree, finds the causes and records the trials.
+
+| Figure | Release 1.0 (signoff-5) | Release 1.1 (signoff-6) | Aim |
+|---|---|---|---|
+| Core clock insertion delay, mean at SS / TT / FF | 320.5 / 240.1 / 195.7 ps | 267.8 / 207.0 / 172.5 ps | at most 240 ps at SS: **missed** |
+| Core clock skew at SS / TT / FF | 97.9 / 78.9 / 68.9 ps | 61.6 / 47.6 / 39.6 ps | at most 60 ps at SS: **missed** |
+| Clock slew at TT, closed / Vt | 59.7 / 59.0 ps | 38.9 / 38.6 ps | at most 54 ps: met |
+| Port-register spread at SS (window 45.2 ps) | 23.1 ps | 27.8 ps | at most 30 ps: met |
+| Hold buffers after the tree | 6,136 | 3,016 | at most 3,068: met |
+| of which scan hops across branches / within one branch | 275 / 1,366 | 1,521 / 170 | |
+| of which functional paths / shared / input ports | 3,372 / 681 / 442 | 493 / 227 / 605 | |
+| Setup WNS at SS / TT / FF, closed | +7.7 / +152.6 / +216.7 ps | +8.5 / +129.0 / +193.2 ps | SS not below +7.7 ps: met |
+| Setup WNS at SS / TT / FF, Vt | +7.8 / +153.1 / +217.8 ps | +8.7 / +129.7 / +194.5 ps | |
+| Hold WNS at SS / TT / FF, closed | +30.8 / +18.3 / +9.0 ps | +28.6 / +19.4 / +12.2 ps | not negative: met |
+| Hold WNS at SS / TT / FF, Vt | +41.2 / +25.9 / +12.4 ps | +41.0 / +24.8 / +10.0 ps | not negative: met |
+| Placed cells | 81,508 | 78,416 | reported |
+| Cell area | 10,989 um2 | 10,860 um2 | reported |
+| Power at TT, closed | 86.8 mW | 89.3 mW | reported |
+| clock / sequential / combinational / macros | 5.32 / 8.74 / 15.64 / 57.13 mW | 7.85 / 8.78 / 15.51 / 57.12 mW | |
+| Power at TT, Vt | 85.8 mW | 88.3 mW | reported |
+| clock / sequential / combinational / macros | 5.30 / 8.50 / 14.92 / 57.13 mW | 7.83 / 8.53 / 14.78 / 57.12 mW | |
+| Leakage at TT, closed / Vt | 1.201 / 1.064 mW | 1.199 / 1.061 mW | reported |
+| Cell leakage at SS and 100 C, closed / Vt | 1,140.7 / 315.8 uW | 1,120.2 / 292.8 uW | reported |
+
+Insertion delay and skew are sign-off's figures at SS (`clock_latency_ns`, `clock_skew_ns`) and `make clock-tree`'s at TT and FF, over the 8,501 core registers of the closed block, midway between early and late arrival. Hold buffers are counted by `make hold-buffers` on the clock stage's database (runs/route-7-hold-buffers.txt). Power and leakage rest on the SRAM's typical view.
+
+Two aims were missed, each after three different attempts at the clock stage (runs/tree-2.rst):
+
+- The mean insertion delay fell by 16%, not by a quarter, to 267.8 ps. Cloning only the large gates under the tree builder's own tree moved the mean by less than 6 ps, because the builder then built a deeper trunk and padded it. Gates at the leaves under the builder's trunk reached 282 ps with the placement estimate, and the hand-built trunk 285 ps with half the skew. Seven cells of 30 to 45 ps each stand between the pin and every register, and the trunk's upper levels drive 60 to 76 um of M5-estimated wire.
+- The skew at SS is 61.6 ps against an aim of 60 ps. The trunk is balanced by construction, but its taps carry different loads, and the clock gate clones drive between 1 and 16 registers.
+
+The clock tree now draws 2.5 mW more at TT (7.85 against 5.32 mW), because 747 clock gate clones and a trunk of BUFx24 buffers switch every cycle. The block's power at TT rose by 2.4 mW, and the power goals are set at release 1.1's figures (89.5 mW closed, 88.5 mW after the recovery).
+
+Flow timing now agrees with sign-off. The stages read the constraints through flow/scenes.tcl, one mode per corner, so each corner's port budgets count from that corner's mean arrival. `make timing-agreement` compares the flow's worst slack with sign-off's on the same layout: setup at SS and hold at SS, TT and FF, over all paths and over paths from inputs (runs/route-7-timing-agreement.txt). The Vt stage's setup guard on paths from inputs is back at the common 15 ps.
+
+### Rebuilding release 1.0
+
+Release 1.0 is commit 8c0b0bc, the commit of its sign-off run, with records up to e24bb64. To rebuild it, check out 8c0b0bc in a clean clone and run `make signoff` with an empty build folder at the default 12 threads. Its views are those committed at 76fb1cd.
 
 Layout
 ------
 
 ![Placed layout after the Vt recovery](doc/images/layout.png)
 
-The placement of route-6 after the Vt recovery, drawn from its DEF by `make picture` without fill, decap and taps, with cells coloured by unit (S = 231.66 um). The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm.
+The placement of route-7 after the Vt recovery, drawn from its DEF by `make picture` without fill, decap and taps, with cells coloured by unit (S = 231.66 um). The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant.
+
+![Core clock tree](doc/images/tree-release-1.1.png)
+
+The clock tree of route-7 (`make tree-picture`): root and trunk buffers by level, the clock gate clones as red squares, and the registers of each leaf net in one colour. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm.
 
 ![Routing congestion](doc/images/congestion.png)
 
-Track usage of route-6 in 5 um tiles on M2 to M7 (`make congestion-map`): 10.9% on average, at most 34.2% over all layers and 64.9% on one layer (M6), with no tile over 80% (runs/route-6-congestion.txt).
+Track usage of route-7 in 5 um tiles on M2 to M7 (`make congestion-map`): 10.7% on average, at most 36.6% over all layers and 61.6% on one layer (M6), with no tile over 80% (runs/route-7-congestion.txt).
 
 Targets and results
 -------------------
 
-Figures name the run that gave them (runs/runs.rst). signoff-5 judged route-6 at commit 8c0b0bc, before (closed) and after the Vt recovery (Vt).
+Figures name the run that gave them (runs/runs.rst). signoff-6 judged route-7, before (closed) and after the Vt recovery (Vt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact against the reference model | every export beat | 16 of 16 bench items pass | signoff-5 |
-| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-5 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-5 |
-| Mutants caught | the limits' bars | 100%, control 100% | signoff-5 |
-| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24, closed and Vt | signoff-5 |
-| Registers against the synthesized netlist (equiv) | every register | 8,811 of 8,811 proved, closed and Vt | signoff-5 |
-| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +7.7 ps closed, +7.8 ps Vt | signoff-5 |
-| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +30.8 / +18.3 / +9.0 ps closed, +41.2 / +25.9 / +12.4 ps Vt | signoff-5 |
-| Slew, capacitance, port buffers | the limits | pass | signoff-5 |
-| Port skew of the core clock at SS, TT, FF | within 45.2 ps of the mean | 23.1 / 19.7 / 18.6 ps | signoff-5 |
-| Clock slew at TT | at most 60 ps | 59.7 ps closed, 59.0 ps Vt (0.3 ps to spare) | signoff-5 |
-| Static IR drop | 3% per rail | 2.26% VDD, 2.24% VSS (Vt, estimate with the typical SRAM view) | signoff-5 |
-| Power at TT on the workload | reported | 86.8 mW closed, 85.8 mW Vt (estimate) | signoff-5 |
-| Leakage at TT | below the closed block's | 1.201 mW closed, 1.064 mW Vt (estimate) | signoff-5 |
-| Crossings | every synchronizer | pass | signoff-5 |
-| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and opens | signoff-5 |
-| Vt recovery frozen against the closed block | logic, placement, pins, outline, tree, metal | pass: 21,693 cells resized, 0 moved, 0 nets rerouted | signoff-5 |
-| Die area | at most 53,670 um2 | 53,666 um2 (231.66 um square bounding the L) | signoff-5 |
-| Utilization of the L | 53% at RTL freeze | 54.4% after placement | route-6 |
-| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 81,508 placed with taps, hold and repair buffers | signoff-5 |
+| Bit-exact against the reference model | every export beat | 16 of 16 bench items pass | signoff-6 |
+| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-6 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-6 |
+| Mutants caught | the limits' bars | 100%, control 100% | signoff-6 |
+| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24, closed and Vt | signoff-6 |
+| Registers against the synthesized netlist (equiv) | every register | 8,811 of 8,811 proved, closed and Vt, with 747 clock gate clones | signoff-6 |
+| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +8.5 ps closed, +8.7 ps Vt | signoff-6 |
+| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +28.6 / +19.4 / +12.2 ps closed, +41.0 / +24.8 / +10.0 ps Vt | signoff-6 |
+| Slew, capacitance, port buffers | the limits | pass | signoff-6 |
+| Port skew of the core clock | within 45.2 ps of the mean at every corner | 27.8 ps (worst corner) | signoff-6 |
+| Clock slew at TT | at most 60 ps | 38.9 ps closed, 38.6 ps Vt | signoff-6 |
+| Static IR drop | 3% per rail | 2.31% closed, 2.28% Vt (estimate with the typical SRAM view) | signoff-6 |
+| Power at TT on the workload | reported | 89.3 mW closed, 88.3 mW Vt (estimate) | signoff-6 |
+| Leakage at TT | below the closed block's | 1.199 mW closed, 1.061 mW Vt (estimate) | signoff-6 |
+| Crossings | every synchronizer | pass | signoff-6 |
+| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and opens | signoff-6 |
+| Vt recovery frozen against the closed block | logic, placement, pins, outline, tree, metal | pass: 21,765 cells resized, 0 moved, 0 nets rerouted | signoff-6 |
+| Die area | at most 53,670 um2 | 53,666 um2 (231.66 um square bounding the L) | signoff-6 |
+| Utilization of the L | 53% at RTL freeze | 54.4% after placement | route-7 |
+| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 78,416 placed with taps, clock, hold and repair buffers | signoff-6 |
 
 Vt shares of the placed standard cells (scripts/vt_shares.tcl, runs/vt-eco.rst). The specification asks for at most 32% SLVT and at least 30% RVT.
 
 | Flavor | Closed (final.v) | After the recovery (vt.v) |
 |---|---|---|
-| SLVT | 16.09% | 0.77% |
-| LVT | 15.39% | 9.67% |
-| RVT | 68.51% | 89.56% |
+| SLVT | 16.64% | 0.61% |
+| LVT | 16.38% | 10.69% |
+| RVT | 66.98% | 88.70% |
 
-Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,140.7 to 315.8 uW. The macros' leakage (1.031 mW at TT) rests on their typical view and is not changed by the recovery.
+Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,120.2 to 292.8 uW. The macros' leakage (1.031 mW at TT) rests on their typical view and is not changed by the recovery.
 
 Release runs
 ------------
@@ -69,11 +112,15 @@ Both runs also passed record, which compares the figures with runs/signoff.csv, 
 
 What stays open:
 
-- The clock slew at TT passes with 0.3 ps to spare on one register of the update unit.
+- The mean insertion delay of the core clock (267.8 ps at SS) and its skew (61.6 ps) miss the aims of 240 and 60 ps, for the causes given under Release 1.1.
+- The clock tree draws 2.5 mW more at TT than release 1.0's.
+- 1,521 hold buffers sit on scan hops between clones of one clock gate, because the stitcher orders each chain by gate, not by clone.
+- The clock stage could not feed three SRAMs early enough from a tree net within 60 um of their pins: bank00, cap2 and cap3 arrive 45 to 63 ps after their targets with the placement estimate, so their inputs keep more hold buffers.
+- The first `make signoff` of this release, at b206c4d, stopped in the Vt stage on one cell whose loads a later batch had taken over the slew ceiling. The stage now steps such a cell back (e7dbc20), and signoff-6 ran at that commit.
 - The four-state reset check runs on the netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).
 - The SRAM has a typical-only view, so IR drop, power, leakage and the SRAM arcs of the Liberty models are estimates.
-- The placed cell count (81,508) is well above the estimate of about 50,000.
-- A touch-up stage with nothing to repair copies the database with its old date, so make reruns it (about a minute, same result) when a later target depends on it.
+- The placed cell count (78,416) is well above the estimate of about 50,000.
+- scripts/clock_tree.tcl and scripts/port_skew.tcl repeat nine lines that load one corner.
 
 RTL freeze
 ----------
@@ -89,14 +136,18 @@ Besides sign-off the project runs its own checks, each of which was seen to fail
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through all nine chains | `make scan-shift`, `make scan-shift-vt` | 19 passed, 0 failed on the final and on the recovered netlist of route-6 |
-| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-6 |
-| Floorplan and scan targets | `make check-floorplan` | all items pass on route-6, 54.4% of the L; fails on route-4's placed database, where 2 first stages feed more |
-| Congestion picture | `make congestion-map` | no tile over 80% on route-6; fails on a database without routing |
-| Worst path excerpts | `make worst-paths` | runs/signoff-5-paths.txt; fails on a missing report |
-| Port-register spread by interface | `make port-skew` | core 24.5 / 18.6 / 17.7 ps at SS / TT / FF after routing (runs/route-6-port-skew.txt) |
-| Hold buffers by kind | `make hold-buffers` | 6,136 after the tree, every one classified (runs/route-6-hold-buffers.txt); fails on a buffer of unknown kind |
-| Vt shares | `make vt-shares` | pass on route-6's recovered netlist; fails on a netlist with its RVT cells renamed SLVT (runs/vt-eco.rst) |
+| Scan shift through all nine chains | `make scan-shift`, `make scan-shift-vt` | 19 passed, 0 failed on the final and on the recovered netlist of route-7 |
+| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-7 |
+| Floorplan and scan targets | `make check-floorplan` | all items pass on route-7, 54.4% of the L; fails on route-4's placed database, where 2 first stages feed more |
+| Congestion picture | `make congestion-map` | no tile over 80% on route-7; fails on a database without routing |
+| Worst path excerpts | `make worst-paths` | worst setup and hold path of each corner with both clock paths (runs/signoff-6-paths.txt); fails on a missing corner, report or line it cannot read, or a slack that is not sign-off's |
+| Port-register spread by interface | `make port-skew` | core 31.1 / 24.7 / 21.0 ps at SS / TT / FF after routing, by OpenROAD's extraction and late arrivals (runs/route-7-port-skew.txt) |
+| Hold buffers by kind | `make hold-buffers` | 3,016 after the tree, every one classified (runs/route-7-hold-buffers.txt); fails on a buffer of unknown kind |
+| Clock tree insertion delay, skew, levels and branches | `make clock-tree` | runs/route-7-clock-tree.txt; fails on a missing database or a clock gate with an open output (runs/tree-2.rst) |
+| Hold pairs before repair and their shared clock path | `make hold-pairs` | runs/route-7-hold-pairs.txt, on the clock stage's database before repair |
+| Tree picture | `make tree-picture` | doc/images/tree-release-1.1.png; fails on a missing database or an open gate output |
+| Flow timing against sign-off | `make timing-agreement`, `make timing-agreement-vt` | runs/route-7-timing-agreement.txt; fails on a difference over 2 ps or a figure it cannot read |
+| Vt shares | `make vt-shares` | pass on route-7's recovered netlist; fails on a netlist with its RVT cells renamed SLVT (runs/vt-eco.rst) |
 
 The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one. Neither the check nor the stitcher traced a first stage through the scan-mode reset bypass gate. Both now trace up to four levels of gates: the check fails on route-4's placed database and passes on route-5's, and sign-off's crossings check passes on route-5. The SDC sets no clock-path slew limit, so no clock-pin slew script is needed beside sign-off's own clock slew check.
 
@@ -133,6 +184,8 @@ Build
 | `make picture` | doc/images/layout.png from the recovered DEF |
 | `make signoff` | every stage from an empty build folder, `signoff run --record` on the closed block and on its recovery, and the own checks |
 | `make signoff-vt` | sign-off of the recovered block and its Vt shares |
+| `make clock-tree`, `make hold-pairs`, `make tree-picture` | the clock tree's insertion delay and skew at SS, TT and FF, the hold pairs before repair, and its picture |
+| `make timing-agreement`, `make timing-agreement-vt` | the flow's worst slack against the last sign-off run's, at every corner |
 
 The flow runs at 12 threads unless THREADS says otherwise, the count at which the recorded runs were made. Routing results can depend on the thread count, so repeat a run at the same count.
 
