@@ -3,10 +3,11 @@ Signoff-6: release 1.1, make signoff from a clean clone
 
 ``make signoff`` ran from a fresh clone with an empty build folder at the default 12 threads. It built the flow to GDS (route-7), the Vt recovery and the views, ran ``signoff run --record`` on both configurations, and ran every own check. The clone was made at commit e7dbc20. During the repair stage it was moved to f06daf7, which adds only the views of this release (views/) and the power goals of the two configurations. No flow stage reads either, and every stage's content stamp stayed as it was.
 
-    SIGNOFF PASS illimani_dpd: ...
-    SIGNOFF PASS illimani_dpd_vt: ...
+    SIGNOFF PASS illimani_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS illimani_dpd_vt: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-Before it, ``make signoff`` at b206c4d built the same closed block and stopped in the Vt stage: one swapped cell's loads ended over the stage's 288 ps slew ceiling after a later batch had swapped cells around it. The stage now steps such a cell back towards its closed flavor (e7dbc20), which undid one swap. That run's build then went on at e7dbc20 from the closed database with 3 threads for the Vt stage and the views and 4 jobs for sign-off. It gave SIGNOFF PASS for the closed block (27 passed), and for the recovery 28 passed and rebuilt failed on the views of release 1.0, which were still committed. Its views are the ones committed in f06daf7, and the release runs below ran on its build folder.
+lock is not applicable in a clone outside the project's workspace, and record is not applicable in a run that writes runs/signoff.csv. The recovery's rebuilt check passed on the views committed in f06daf7.
+Before it, ``make signoff`` at b206c4d built the same closed block and stopped in the Vt stage: one swapped cell's loads ended over the stage's 288 ps slew ceiling after a later batch had swapped cells around it. The stage now steps such a cell back towards its closed flavor (e7dbc20), which undid one swap. That run's build then went on at e7dbc20 from the closed database with 3 threads for the Vt stage and the views and 4 jobs for sign-off. It gave SIGNOFF PASS for the closed block (27 passed), and for the recovery 28 passed and rebuilt failed on the views of release 1.0, which were still committed. Its views are the ones committed in f06daf7. Its sign-off figures equal signoff-6's in both configurations, except the bench's run time.
 
 Changes since signoff-5
 -----------------------
@@ -38,7 +39,7 @@ The frozen check of the recovery passed with 0 cells added, removed or moved, 21
 
 The Vt stage swapped 78,416 cells' flavors from SLVT 16.64%, LVT 16.38% and RVT 66.98% to SLVT 0.61%, LVT 10.69% and RVT 88.70%. Cell leakage at SS and 100 C, read by OpenSTA, fell from 1,120.2 to 292.8 uW (the macros' 1,031.2 uW stays).
 
-Stage times at 12 threads:
+Stage times at 12 threads, with other runs on the machine from the Vt stage on:
 
 =============  =======  ===============  =======
 Stage          Time     Stage            Time
@@ -47,7 +48,8 @@ synth          64 s     detail_route     1,169 s
 global_place   54 s     eco              1,356 s
 place          326 s    touchup          76 s
 cts            307 s    final            78 s
-global_route   1,718 s  vt               ...
+global_route   1,718 s  vt               275 s
+views          107 s    sign-off, both   about 35 min
 =============  =======  ===============  =======
 
 The routed database had setup at +4.8 ps and 25 slew violations. The repair stage repaired them and routed again (+8.5 ps at SS, +12.2 ps hold at FF). The touch-up stage had nothing to repair.
