@@ -91,3 +91,13 @@ Weaknesses and what was not run
 * Three SRAMs (bank00, cap2, cap3) are clocked 45 to 63 ps after their targets by the placement estimate, because no tree net within 60 um of their pins arrives early enough.
 * The own port-register script reads 31.1 ps at SS, against sign-off's 27.8 ps, because it takes the late arrival and OpenROAD's extraction where sign-off takes the midway arrival and its own extraction.
 * The SRAM has a typical view only, so IR drop, power and leakage are estimates.
+
+Release runs
+------------
+
+After f06daf7, ``signoff run --release`` on signoff-6's build folder gave:
+
+    SIGNOFF PASS illimani_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
+
+A first pair of release runs, on the continued build of b206c4d while two other runs shared the machine, passed the recovery (30 passed) and failed the closed block on rtl: the RTL read with read_slang ended with an empty log, and the readers the check fell back to left 426 registers unmatched. The same check passed on the same netlist and RTL in both sign-off runs and in the repeated release run. The cause of the failed read was not found.

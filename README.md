@@ -103,12 +103,14 @@ Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,120.2
 Release runs
 ------------
 
-After the views were committed (76fb1cd), `signoff run --release` ran on both configurations on route-6's build folder:
+After the views and the power goals were committed (f06daf7), `signoff run --release` ran on both configurations on signoff-6's build folder:
 
     SIGNOFF PASS illimani_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
 
-Both runs also passed record, which compares the figures with runs/signoff.csv, and the recovery's rebuilt check passed on the committed views. lock is not applicable in a clone outside the project's workspace. signoff/pending is empty.
+Both runs also passed record, which compares the figures with runs/signoff.csv, and goals, which holds the power goals. The recovery's rebuilt check passed on the committed views. lock is not applicable in a clone outside the project's workspace. signoff/pending is empty.
+
+A first pair of release runs, on the build folder of the continued b206c4d run and beside two other runs, gave PASS for the recovery (30 passed) and FAIL for the closed block on rtl. There the RTL read with read_slang ended with an empty log, the check fell back to other readers, and 426 registers were left unmatched. The same check passed in both sign-off runs and in the repeated release run, on the same netlist and RTL. The cause of the failed read was not found.
 
 What stays open:
 
