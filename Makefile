@@ -30,7 +30,7 @@ pdn_inputs := $(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs := $(FLOW)/pdn.odb flow/scan.tcl $(SETTINGS)
 global_place_inputs := $(FLOW)/scan.odb flow/global_place.tcl flow/timing.tcl $(SETTINGS) constraints/func.sdc
 place_inputs := $(FLOW)/global_place.odb flow/place.tcl flow/timing.tcl $(SETTINGS) constraints/func.sdc
-cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
+cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
 global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
 fill_inputs := $(FLOW)/global_route.odb flow/fill.tcl $(SETTINGS)
 detail_route_inputs := $(FLOW)/fill.odb flow/detail_route.tcl $(SETTINGS)
@@ -147,7 +147,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/check_gds.py
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
 # Each run writes its figures to runs/signoff.csv, one after the other.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers clock-tree hold-pairs tree-picture timing-agreement timing-agreement-vt
+SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers clock-tree hold-pairs tree-picture clock-power timing-agreement timing-agreement-vt
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow

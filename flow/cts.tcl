@@ -7,17 +7,33 @@ read_db $out/place.odb
 source flow/scenes.tcl
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the tree.
+# Take the SRAM clock gates off the tree.
 # The builder would give the eight macros a tree of their own, clocked well ahead of the registers around them.
+# Each gate is sized to ICGx8DC, because the wrapper's ICGx1 gives the 25 fF clock pin over 220 ps of slew at TT.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set macro_clocks [dict create]
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        dict set macro_clocks $inst [$pin getNet]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set gated [[$inst findITerm clk] getNet]
+    set gate ""
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$gated getITerms]] != 2} {
+        error "[$inst getName] is not clocked by a clock gate of its own"
+    }
+    set input [$gate findITerm CLK]
+    dict set macro_clocks $inst [$input getNet]
+    dict set macro_gates $inst $gate
+    $input disconnect
+    $gate swapMaster $macro_gate_master
 }
-puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
+puts "cts: [dict size $macro_gates] SRAM clock gates taken off the tree"
 
 # Clone each clock gate for every compact group of its registers, so that the gates stand at the leaves of the tree.
 # Below a gate with 1,591 registers the builder put three buffer levels and 165 ps at SS, and padded every other
@@ -38,6 +54,40 @@ proc split_group {sinks limit span} {
     return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
                 [split_group [lrange $sorted $half end] $limit $span]]
 }
+
+# Merge each group of a few registers into the nearest group of the same gate that stays compact.
+# 129 of release 1.1's clones drove one to four registers, each for about 3.9 uW at TT.
+set small_group 4
+set merge_limit 20
+set merge_span [expr {45 * [$block getDbUnitsPerMicron]}]
+proc group_span {group} {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc merge_small {groups} {
+    global small_group merge_limit merge_span
+    set kept {}
+    foreach group [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] {
+        set best -1
+        if {[llength $group] <= $small_group} {
+            for {set index 0} {$index < [llength $kept]} {incr index} {
+                set merged [concat [lindex $kept $index] $group]
+                set span [group_span $merged]
+                if {[llength $merged] <= $merge_limit && $span <= $merge_span && ($best < 0 || $span < $best_span)} {
+                    lassign [list $index $span] best best_span
+                }
+            }
+        }
+        if {$best < 0} {
+            lappend kept $group
+        } else {
+            lset kept $best [concat [lindex $kept $best] $group]
+        }
+    }
+    return $kept
+}
+
 set clones 0
 foreach gate [$block getInsts] {
     set master [$gate getMaster]
@@ -57,7 +107,7 @@ foreach gate [$block getInsts] {
     if {![llength $sinks]} {
         continue
     }
-    set groups [split_group $sinks $gate_group_limit $gate_group_span]
+    set groups [merge_small [split_group $sinks $gate_group_limit $gate_group_span]]
     $gate swapMaster $gate_master
     set master $gate_master
 
@@ -255,21 +305,112 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source flow/scenes.tcl
 
-# Hang each SRAM on the register tree through a buffer of its own beside its clock pin.
-# The buffer is fed from the tree net whose arrival, with the wire to the macro, comes nearest the registers' mean arrival.
+# Size the tree's cells to their loads, from the clock gates up to the trunk, so that each level's loads are final.
+# Every cell of a level starts at the smallest size and steps up while the slew at its loads at SS is over the level's
+# limit, which is kept low for insertion delay. A gate still over 50 ps at ICGx4 steps on, so that no clock pin reads
+# more than release 1.1's worst at SS (56.8 ps extracted, 1.46 times its TT figure).
+# Parasitics are estimated again at every step, because a resized cell's nets lose their estimate.
+set size_steps {
+    gate   {ICGx1 ICGx2 ICGx3 ICGx4} 30.0
+    gate+  {ICGx4 ICGx5 ICGx6p67DC ICGx8DC} 50.0
+    free   {BUFx2 BUFx3 BUFx4} 25.0
+    tap    {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} 20.0
+    trunk3 {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} 35.0
+    trunk2 {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} 35.0
+}
+proc size_level {inst} {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_trunk([23])_} $name -> depth]} {
+        return trunk$depth
+    } elseif {[string match clkbuf_trunk4_* $name]} {
+        return tap
+    } elseif {[string match clkbuf_free_* $name]} {
+        return free
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $::sized_out $inst]} {
+        return gate
+    }
+    return ""
+}
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+set sized_out [dict create]
+dict for {inst gate} $macro_gates {
+    dict set sized_out $gate 1
+}
+set levels [dict create]
+foreach inst [$block getInsts] {
+    set level [size_level $inst]
+    if {$level ne ""} {
+        dict lappend levels $level $inst
+    }
+}
+foreach {level names limit} $size_steps {
+    set masters [lmap name $names {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+    if {[string match *+ $level]} {
+        set pending {}
+        foreach inst [dict get $levels [string trimright $level +]] {
+            if {[$inst getMaster] eq [lindex $masters 0]} {
+                lappend pending $inst
+            }
+        }
+    } else {
+        set pending [dict get $levels $level]
+        foreach inst $pending {
+            $inst swapMaster [lindex $masters 0]
+        }
+    }
+    set size 0
+    while {[llength $pending] && $size < [llength $masters] - 1} {
+        estimate_parasitics -placement
+        set over {}
+        foreach inst $pending {
+            if {[load_slew $inst] > $limit} {
+                lappend over $inst
+            }
+        }
+        incr size
+        foreach inst $over {
+            $inst swapMaster [lindex $masters $size]
+        }
+        set pending $over
+    }
+    set counts [dict create]
+    foreach inst [dict get $levels [string trimright $level +]] {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    puts "cts: $level cells sized, $counts"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Hang each SRAM's clock gate on the register tree, beside the macro's clock pin.
+# The gate is fed from the tree net whose arrival, with the wire to the macro, comes nearest the registers' mean arrival.
 # Each um of wire also counts as 0.1 ps of miss, because the linear wire estimate grows worse with length.
 # Nets with one load are left out, so that no delay chain of the tree is slowed.
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set buffer_delay 25.0
+set gate_delay 44.0
 set wire_delay_per_um 0.2
 
-# Tree nets are tapped only near their driver, since a long wire hung on the trunk slows every branch below it
+# Tree nets are tapped only near their driver, since a long wire hung on the trunk slows every branch below it.
+# An SRAM gate's clock pin 53 to 55 um from its tap read 64 ps of slew at SS, above release 1.1's worst clock pin.
 set tap_reach_um 60.0
+set gate_reach_um 45.0
 
 # Return the tree net below root whose estimated arrival at the clock pin of inst comes nearest target
 proc pick_source {inst root target} {
-    global dbu buffer_delay wire_delay_per_um tap_reach_um
+    global dbu gate_delay wire_delay_per_um gate_reach_um
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set best ""
     foreach net [tree_nets $root] {
@@ -288,8 +429,8 @@ proc pick_source {inst root target} {
         lassign [$driver getAvgXY] found x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set arrival [expr {[get_property $pin arrival_max_rise] + $wire_delay_per_um * $distance + $buffer_delay}]
-        set miss [expr {abs($arrival - $target) + 0.1 * $distance + ($distance > $tap_reach_um ? 1000.0 * $distance : 0.0)}]
+        set arrival [expr {[get_property $pin arrival_max_rise] + $wire_delay_per_um * $distance + $gate_delay}]
+        set miss [expr {abs($arrival - $target) + 0.1 * $distance + ($distance > $gate_reach_um ? 1000.0 * $distance : 0.0)}]
         if {$best eq "" || $miss < $best_miss} {
             lassign [list $net $miss] best best_miss
         }
@@ -325,30 +466,30 @@ proc sram_target {inst port} {
     return [expr {$sum / $count}]
 }
 
-# Put a buffer in the channel in front of each pin edge
+# Place each gate in the channel in front of its macro's clock pin.
+# Halfway to its source, a gate gave the macro pin 55 to 70 ps of slew at SS with the placement estimate.
+proc place_macro_gate {inst gate} {
+    global dbu macro_halo_um macro_gate_master
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set offset [expr {round(($macro_halo_um + 0.5) * $dbu)}]
+    set x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $offset : [$box xMin] - $offset - [$macro_gate_master getWidth]}]
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+}
+
+# Feed each gate from the tree net nearest its macro's target
 set targets [dict create]
-set buffers [dict create]
-set index 0
 dict for {inst root} $macro_clocks {
     set port [lindex [$root getBTerms] 0]
     if {$port eq ""} {
         error "[$inst getName] is not clocked straight from a clock port"
     }
     dict set targets $inst [sram_target $inst [$port getName]]
-    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    set box [$inst getBBox]
-    set offset [expr {round(($macro_halo_um + 0.5) * $dbu)}]
-    set x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $offset : [$box xMin] - $offset - [$sram_buffer getWidth]}]
-    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [pick_source $inst $root [dict get $targets $inst]]
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    dict set buffers $inst $buffer
-    incr index
+    set gate [dict get $macro_gates $inst]
+    [$gate findITerm CLK] connect [pick_source $inst $root [dict get $targets $inst]]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    place_macro_gate $inst $gate
 }
 detailed_placement
 estimate_parasitics -placement
@@ -367,7 +508,7 @@ proc worst_input_slack {inst check scene} {
     }
     return $worst
 }
-dict for {inst buffer} $buffers {
+dict for {inst gate} $macro_gates {
     set setup [worst_input_slack $inst max ss]
     set hold_slow [worst_input_slack $inst min ss]
     set hold_fast [worst_input_slack $inst min ff]
@@ -378,11 +519,11 @@ dict for {inst buffer} $buffers {
               [$inst getName] $setup $hold_slow $hold_fast $shift]
 }
 
-# Move each buffer input once more, by what the first choice missed
-dict for {inst buffer} $buffers {
+# Move each gate's input once more, by what the first choice missed
+dict for {inst gate} $macro_gates {
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
     set target [dict get $targets $inst]
-    set input [$buffer findITerm A]
+    set input [$gate findITerm CLK]
     set first [$input getNet]
     $input disconnect
     set source [pick_source $inst [dict get $macro_clocks $inst] [expr {2 * $target - $arrival}]]
@@ -390,22 +531,21 @@ dict for {inst buffer} $buffers {
     puts [format "cts: %s at %.0f ps from %s, now fed from %s, against a mean of %.0f ps" \
               [$inst getName] $arrival [$first getName] [$source getName] $target]
 }
-
 estimate_parasitics -placement
 
-# Where the tree has no net late enough, put delay buffers ahead of the SRAM's own buffer, in two rounds:
+# Where the tree has no net late enough, put delay buffers ahead of the SRAM's clock gate, in two rounds:
 # the first by the estimated delay of one buffer, the second by what the first left
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_estimate 18.0
 set delay_index 0
 foreach round {1 2} {
     set added 0
-    dict for {inst buffer} $buffers {
+    dict for {inst gate} $macro_gates {
         set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
         set short [expr {[dict get $targets $inst] - $arrival}]
         set count [expr {int(floor($short / $delay_estimate + 0.3))}]
         for {set step 0} {$step < $count} {incr step} {
-            set input [$buffer findITerm A]
+            set input [$gate findITerm CLK]
             set source [$input getNet]
             set delay [odb::dbInst_create $block $delay_buffer clkdelay_sram_$delay_index]
             set net [odb::dbNet_create $block clknet_sram_delay_$delay_index]
@@ -414,7 +554,7 @@ foreach round {1 2} {
             [$delay findITerm A] connect $source
             [$delay findITerm Y] connect $net
             $input connect $net
-            lassign [$buffer getLocation] x y
+            lassign [$gate getLocation] x y
             $delay setLocation $x $y
             $delay setPlacementStatus PLACED
             incr delay_index
@@ -606,6 +746,43 @@ dict for {pin interface} [port_registers] {
     puts [format "cts: port register %s %.1f ps late, fed from %s, now %.1f ps" \
               [get_full_name $pin] $late [$best getName] $best_late]
 }
+
+# Delay each port register still early through a buffer from its own clock net, one buffer a round.
+# A free register's buffer, or a clone of a few registers on an early net, clocked port registers up to 37 ps before the
+# mean once the tree was sized to its loads.
+set port_delay_index 0
+foreach round {1 2} {
+    estimate_parasitics -placement
+    set means [clock_means]
+    set early [dict create]
+    dict for {pin interface} [port_registers] {
+        set early_by [expr {[dict get $means [get_property [lindex [get_property $pin clocks] 0] full_name]] - [get_property $pin arrival_max_rise]}]
+        if {$early_by > $register_limit} {
+            set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+            dict lappend early [[$iterm getNet] getName] [list $iterm $early_by]
+        }
+    }
+    dict for {name entries} $early {
+        set registers [lmap entry $entries {lindex $entry 0}]
+        lassign [sink_centre [lmap iterm $registers {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]] x y
+        set delay [odb::dbInst_create $block $delay_buffer clkdelay_port_$port_delay_index]
+        set net [odb::dbNet_create $block clknet_port_delay_$port_delay_index]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect [$block findNet $name]
+        [$delay findITerm Y] connect $net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr port_delay_index
+        puts [format "cts: round %d, %d port registers on %s %.1f ps early, delay buffer added" $round [llength $registers] $name \
+                  [lindex [lsort -real [lmap entry $entries {lindex $entry 1}]] end]]
+    }
+    detailed_placement
+}
+
 estimate_parasitics -placement
 set arrivals [dict create]
 foreach {pin interface} [port_registers] {
@@ -618,7 +795,10 @@ dict for {clock values} $arrivals {
               $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
 }
 
-# Read the constraints once more, since the SRAM buffers and the port-register step moved the mean arrivals
+# Order each scan chain by clone, from later clock arrivals to earlier ones
+source flow/scan_order.tcl
+
+# Read the constraints once more, since the SRAM gates and the port-register step moved the mean arrivals
 source flow/scenes.tcl
 
 puts "cts: before repair, setup [sta::worst_slack -max -scene ss] ps at SS,\

@@ -1,6 +1,6 @@
 # Clock tree measurements
 
-.PHONY: clock-tree hold-pairs tree-picture
+.PHONY: clock-tree hold-pairs tree-picture clock-power
 
 # Insertion delay, levels, branches and latency breakdown at each corner, on the routed database with its extraction.
 # Give DATABASE and SPEF together; an empty SPEF times the database with the placement estimate.
@@ -33,3 +33,11 @@ tree-picture: IMAGE ?= $(REPORTS)/clock_tree.png
 tree-picture:
 	@mkdir -p $(REPORTS)
 	DATABASE=$(DATABASE) IMAGE=$(IMAGE) $(OPENROAD) -python -no_init -exit scripts/tree_picture.py
+
+# Clock power by part of the tree, from the last sign-off run's power by instance
+clock-power:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "clock-power: on $(SIGNOFF_OUT), log in $(LOGS)/clock_power.log" >&2
+	@SIGNOFF_DIR=$(SIGNOFF_OUT) $(OPENROAD_RUN) scripts/clock_power.tcl > $(LOGS)/clock_power.log 2>&1 \
+		|| { tail -n 5 $(LOGS)/clock_power.log; exit 1; }
+	@grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(LOGS)/clock_power.log | tee $(REPORTS)/clock_power.txt

@@ -24,6 +24,7 @@ module dpd_bank (
   // table macro
   dpd_sram u_table (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(enable),
     .write_enable(write),
     .address(address),

@@ -91,6 +91,7 @@ module dpd_capture (
   // entry e in macro e[9:8] at address e[7:0]
   dpd_sram u_cap0 (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(macro_enable[0]),
     .write_enable(macro_write),
     .address(macro_address),
@@ -100,6 +101,7 @@ module dpd_capture (
 
   dpd_sram u_cap1 (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(macro_enable[1]),
     .write_enable(macro_write),
     .address(macro_address),
@@ -109,6 +111,7 @@ module dpd_capture (
 
   dpd_sram u_cap2 (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(macro_enable[2]),
     .write_enable(macro_write),
     .address(macro_address),
@@ -118,6 +121,7 @@ module dpd_capture (
 
   dpd_sram u_cap3 (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(macro_enable[3]),
     .write_enable(macro_write),
     .address(macro_address),

@@ -2,6 +2,7 @@
 
 module dpd_sram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -9,8 +10,19 @@ module dpd_sram (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  logic macro_clk;
+
+  // The macro draws its clock-pin power on every edge, whatever ce_in does, so its clock stops with ce_in.
+  // ce_in stays connected, so the macro never depends on the gate for its function.
+  dpd_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(chip_enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(chip_enable),
     .we_in(write_enable),
     .addr_in(address),

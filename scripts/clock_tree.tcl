@@ -106,6 +106,17 @@ proc arrival {iterm edge} {
     return $value
 }
 
+# Return the larger of a pin's late rising and falling slew, in ps
+proc worst_slew {iterm} {
+    set pin [timing_pin $iterm]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        fail "no slew at [get_full_name $pin]"
+    }
+    expr {max($rise, $fall)}
+}
+
 proc cell_kind {inst} {
     set master [$inst getMaster]
     set name [$master getName]
@@ -229,12 +240,17 @@ proc chain_edges {chain} {
     return $edges
 }
 
+# Return the last clock gate above a sink, or nothing
+proc gate_above {iterm} {
+    lindex [lmap inst [dict get $::chains $iterm] {expr {[cell_kind $inst] eq "gate" ? $inst : [continue]}}] end
+}
+
 proc branch_name {sink} {
     lassign $sink iterm kind
     if {$kind eq "macro"} {
         return SRAM
     }
-    set gate [lindex [lmap inst [dict get $::chains $iterm] {expr {[cell_kind $inst] eq "gate" ? $inst : [continue]}}] end]
+    set gate [gate_above $iterm]
     if {$gate eq ""} {
         return free
     }
@@ -359,11 +375,24 @@ foreach clock {core_clk fabric_clk} {
     puts [format "| %-34s | %7s | %7s | %6s | %7s | %7s | %7s |" Branch CLK GCLK Sinks Min Mean Max]
     puts [rule {34 7 7 6 7 7 7}]
     set rows {}
+    set sram_gates [dict create]
+    if {[dict exists $branches SRAM]} {
+        foreach entry [dict get $branches SRAM] {
+            set gate [gate_above [lindex $entry 0]]
+            if {$gate ne ""} {
+                dict set sram_gates $gate 1
+            }
+        }
+    }
     foreach gate [dict get $gates $clock] {
         set label [gate_label $gate]
         set values [expr {[dict exists $branches $label] ? [lmap entry [dict get $branches $label] {lindex $entry 1}] : {}}]
         if {![llength $values]} {
-            fail "clock gate [$gate getName] clocks no register"
+            # A gate that clocks only SRAMs is listed with them below
+            if {[dict exists $sram_gates $gate]} {
+                continue
+            }
+            fail "clock gate [$gate getName] clocks no register and no SRAM"
         }
         lassign [stats $values] count low mean high
         lappend rows [list $label [format "%7.1f" [arrival [input_of $gate] rise]] \
@@ -383,11 +412,23 @@ foreach clock {core_clk fabric_clk} {
         puts ""
         puts "$clock SRAM clock pins"
         puts ""
-        puts [format "| %-34s | %5s | %7s |" Macro Cells Arrival]
-        puts [rule {34 5 7}]
+        puts [format "| %-34s | %5s | %7s | %7s | %-40s | %8s |" Macro Cells Arrival Slew "Clock gate" "Gate CLK"]
+        puts [rule {34 5 7 7 40 8}]
         foreach entry [lsort -index 0 [lmap entry [dict get $branches SRAM] {list [name_of [lindex $entry 0]] {*}$entry}]] {
             lassign $entry name iterm value
-            puts [format "| %-34s | %5d | %7.1f |" $name [llength [dict get $chains $iterm]] $value]
+            set gate [gate_above $iterm]
+            if {$gate eq ""} {
+                set gate_name -
+                set gate_clock [format "%8s" -]
+            } else {
+                set gate_name [string map {\\ {}} [$gate getName]]
+                set gate_clock [format "%8.1f" [arrival [input_of $gate] rise]]
+            }
+            puts [format "| %-34s | %5d | %7.1f | %7.1f | %-40s | %s |" $name [llength [dict get $chains $iterm]] $value \
+                      [worst_slew $iterm] $gate_name $gate_clock]
+        }
+        if {[dict size $sram_gates]} {
+            puts "[dict size $sram_gates] clock gates clock SRAMs, and those that clock nothing else are left out of the branches above."
         }
     }
 
@@ -479,7 +520,10 @@ foreach clock {core_clk fabric_clk} {
             set group gated
         } else {
             dict set split trunk_wires [expr {[dict get $split trunk_wires] + $last}]
-            set group [expr {$kind eq "macro" ? "macro" : "free"}]
+            set group free
+        }
+        if {$kind eq "macro"} {
+            set group macro
         }
         foreach target [list $group all] {
             dict incr levels_above $target [expr {min($first_gate, [llength $chain]) - $start}]
@@ -532,6 +576,44 @@ foreach clock {core_clk fabric_clk} {
                   [dict get $bypass register] [dict get $bypass macro]]
     }
 }
+
+# Worst clock-pin slew by kind
+puts ""
+puts "Worst clock-pin slew at $corner, $parasitics, the larger of the late rising and falling slew in ps"
+puts ""
+puts [format "| %-20s | %-10s | %5s | %7s | %-56s |" Pins Clock Count Slew Pin]
+puts [rule {20 10 5 7 56}]
+set overall {0.0 "" ""}
+foreach {kind label} {register "Register clock pins" gate "Clock gate CLK pins" macro "SRAM clock pins"} {
+    foreach clock {core_clk fabric_clk} {
+        if {$kind eq "gate"} {
+            set pins [lmap gate [dict get $gates $clock] {input_of $gate}]
+        } else {
+            set pins [lmap sink [dict get $sinks $clock] {expr {[lindex $sink 1] eq $kind ? [lindex $sink 0] : [continue]}}]
+        }
+        if {![llength $pins]} {
+            continue
+        }
+        set worst {0.0 ""}
+        foreach iterm $pins {
+            set slew [worst_slew $iterm]
+            if {$slew > [lindex $worst 0]} {
+                set worst [list $slew $iterm]
+            }
+        }
+        lassign $worst slew iterm
+        puts [format "| %-20s | %-10s | %5d | %7.1f | %-56s |" $label $clock [llength $pins] $slew [string map {\\ {}} [name_of $iterm]]]
+        if {$slew > [lindex $overall 0]} {
+            set overall [list $slew $iterm $clock]
+        }
+    }
+}
+lassign $overall slew iterm clock
+if {$iterm eq ""} {
+    fail "no clock pin slew read"
+}
+puts ""
+puts [format "worst clock-pin slew at %s: %.1f ps at %s (%s)" $corner $slew [string map {\\ {}} [name_of $iterm]] $clock]
 
 if {$hold_pairs == 0} {
     puts ""

@@ -207,6 +207,17 @@ foreach kind $kinds {
 set endpoint_kinds [dict create]
 set functional_pins [dict create]
 set unknown_list {}
+set macro_buffers [dict create]
+set macro_own [dict create]
+set macro_pins [dict create]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_buffers [$inst getName] 0
+        dict set macro_own [$inst getName] 0
+        dict set macro_pins [$inst getName] {}
+    }
+}
 set progress 0
 foreach inst $hold_buffers {
     incr progress
@@ -228,7 +239,26 @@ foreach inst $hold_buffers {
     set source [source_of [$input getNet]]
     set found [dict create]
     set reasons {}
-    foreach endpoint [endpoints_of [$output getNet]] {
+    set endpoints [endpoints_of [$output getNet]]
+    set macros [dict create]
+    foreach endpoint $endpoints {
+        lassign $endpoint type object
+        if {$type eq "pin" && [[[$object getInst] getMaster] isBlock] && [$object getSigType] ne "CLOCK"} {
+            set macro [[$object getInst] getName]
+            dict incr macros $macro
+            dict set macro_pins $macro $object 1
+        }
+    }
+    if {[dict size $macros]} {
+        incr sram_buffers
+    }
+    dict for {macro count} $macros {
+        dict incr macro_buffers $macro
+        if {$count == [llength $endpoints]} {
+            dict incr macro_own $macro
+        }
+    }
+    foreach endpoint $endpoints {
         lassign [endpoint_kind $source $endpoint] kind detail
         dict set found $kind 1
         if {$kind eq "unknown"} {
@@ -288,6 +318,25 @@ puts ""
 puts "Endpoints behind a shared buffer are counted under their own kinds."
 puts "Cell types: [join [lmap {master count} $hold_masters {format "%s %d" $master $count}] {, }]"
 puts "Functional endpoints by pin: [join [lmap {pin count} $functional_pins {format "%s %d" $pin $count}] {, }]"
+
+# Print the SRAM input buffers by macro
+puts ""
+puts "Hold buffers on SRAM inputs by macro"
+puts ""
+puts [format "| %-28s | %8s | %8s | %6s |" Macro Buffers Own Pins]
+puts [format "|-%-28s-|-%8s-|-%8s-|-%6s-|" [string repeat - 28] [string repeat - 8] [string repeat - 8] [string repeat - 6]]
+set pin_total 0
+foreach macro [lsort [dict keys $macro_buffers]] {
+    set pins [dict size [dict get $macro_pins $macro]]
+    incr pin_total $pins
+    puts [format "| %-28s | %8d | %8d | %6d |" $macro [dict get $macro_buffers $macro] [dict get $macro_own $macro] $pins]
+}
+puts [format "| %-28s | %8d | %8d | %6d |" Total [tcl::mathop::+ 0 {*}[dict values $macro_buffers]] \
+          [tcl::mathop::+ 0 {*}[dict values $macro_own]] $pin_total]
+puts ""
+puts "Buffers counts the hold buffers ahead of any input pin of the macro, and Own those whose loads are all pins of that macro."
+puts "A buffer ahead of several macros counts for each of them, and $sram_buffers buffers stand ahead of SRAM inputs."
+puts "Pins counts the macro's input pins with a hold buffer ahead."
 
 # Count every scan hop, buffered or not
 set hops [dict create across 0 within 0 from_port 0 other 0]
