@@ -50,6 +50,66 @@ set before [cell_places $block]
 remove_fillers
 global_route -start_incremental
 
+# Clock an SRAM later where its inputs miss setup on the routed wires, through delay buffers ahead of its clock gate,
+# as far as the paths from its outputs allow. The clock stage's estimate put bank00's gate 40 ps later than the routed
+# wires did on route-8, and the write data that bank_write_init selects in every bank then missed setup by 40 ps.
+# Hold repair below takes what the later clock costs at the macro's inputs.
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_estimate 18.0
+set sram_setup_target 10.0
+proc worst_sram_slack {inst direction} {
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
+                       -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -from [get_pins [$inst getName]/clk] -path_delay max -scenes ss -group_path_count 1]
+    }
+    set worst 1e9
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set delay_index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set inputs [worst_sram_slack $inst in]
+    if {$inputs >= $sram_setup_target} {
+        continue
+    }
+    set outputs [worst_sram_slack $inst out]
+    set shift [expr {min($sram_setup_target - $inputs, $outputs - $sram_setup_target)}]
+    set count [expr {int(ceil($shift / $delay_estimate))}]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "[$inst getName] has no driver on its clock pin"
+    }
+    lassign [$gate getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set input [$gate findITerm CLK]
+        set source [$input getNet]
+        set delay [odb::dbInst_create $block $delay_buffer clkdelay_eco_$delay_index]
+        set net [odb::dbNet_create $block clknet_eco_delay_$delay_index]
+        $net setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $net
+        $input connect $net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr delay_index
+    }
+    puts [format "eco: %s inputs at %.1f ps and outputs at %.1f ps of setup at SS, %d delay buffers ahead of %s" \
+              [$inst getName] $inputs $outputs $count [$gate getName]]
+}
+
 # Repair slew and capacitance, then setup at SS, then hold at both corners.
 # The slew margin is wide because the new route moves wires again: with 5% on route-2, 12 of 29 pins were still over.
 # The hold margin covers the difference between this extraction and sign-off's.

@@ -1,4 +1,4 @@
-# Illimani-DPD touch-up: hold repair on the repaired route, rerouting only the nets it changes
+# Illimani-DPD touch-up: slew and hold repair on the repaired route, rerouting only the nets it changes
 #
 # The repair stage routes the whole block again, and that moves wires: on route-5 three scan-input
 # paths that it had repaired with a 12 ps hold margin came out up to 6.9 ps short at FF. This stage
@@ -24,9 +24,11 @@ source flow/scenes.tcl
 
 report_slack touchup "routed"
 
-# Copy a database that meets hold with a small margin as it is, dated now so that make takes it as built
+# Copy a database that meets hold with a small margin and has no slew violation as it is, dated now so that make
+# takes it as built
 set hold_target 3
-if {[sta::worst_slack -min -scene ss] >= $hold_target && [sta::worst_slack -min -scene ff] >= $hold_target} {
+if {[sta::worst_slack -min -scene ss] >= $hold_target && [sta::worst_slack -min -scene ff] >= $hold_target
+    && [sta::max_slew_violation_count] == 0} {
     puts "touchup: nothing to repair"
     file copy -force $out/eco.odb $out/touchup.odb
     file copy -force $out/eco.spef $out/touchup.spef
@@ -50,7 +52,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Hold only, with a margin for the new buffers' own wires; setup is held by repair_timing's own check
+# Repair the slew violations that the repair stage's new route left, 11 pins up to 15 ps over on route-8
+repair_design -slew_margin 10
+
+# Hold, with a margin for the new buffers' own wires; setup is held by repair_timing's own check
 repair_timing -hold -hold_margin 8 -max_utilization 75
 
 # Legalize the new and resized cells around the others, held in place
