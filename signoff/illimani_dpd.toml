@@ -12,7 +12,7 @@ synth = "$out/synth.v"
 odb = "$out/$stage.odb"
 gds = "$out/final.gds"
 
-# power at TT on the workload: 89.27 mW on the closed block of release 1.1, of which the macros take 57.12 mW and the clock tree 7.85 mW
+# power at TT on the workload: 72.68 mW on the closed block of release 1.2, of which the macros take 42.99 mW and the clock tree 5.78 mW
 [[goal]]
 figure = "power_mw"
-max = 89.5
+max = 73.0

@@ -17,15 +17,15 @@ start = "$out/final.odb"
 keep = ["logic", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# leakage at TT on the workload: 1.1985 mW on the closed block of release 1.1, of which the macros take 1.0312 mW, and 1.0611 mW after the recovery
+# leakage at TT on the workload: 1.1944 mW on the closed block of release 1.2, of which the macros take 1.0312 mW, and 1.0618 mW after the recovery
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.07
 
-# power at TT on the workload: 88.26 mW after the recovery of release 1.1
+# power at TT on the workload: 71.73 mW after the recovery of release 1.2
 [[goal]]
 figure = "power_mw"
-max = 88.5
+max = 72.0
 
 # hand-off views, committed from the run that built them (views/)
 [[rebuilt]]
