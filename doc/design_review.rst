@@ -1,7 +1,7 @@
 Illimani-DPD design review
 ==========================
 
-The plan was checked against the requirements in two independent readings, made apart from the writing of the plan, each of which worked concrete cases through it. Findings R1 to R10 come from the first reading, and S1 to S4 from the second. Each row gives the failing case, its severity, the change made and the testbench run or flow run that covers it. Run names are those of the testbench (``+test=NAME``) and of the run records in runs/.
+The plan was checked against the requirements in two independent readings, made apart from the writing of the plan, each of which worked concrete cases through it. Findings R1 to R10 come from the first reading and S1 to S4 from the second. R11 to R16 come from a later reading of the plan's power recovery for release 1.2. Each row gives the failing case, its severity, the change made and the testbench run or flow run that covers it. Run names are those of the testbench (``+test=NAME``) and of the run records in runs/.
 
 First reading
 -------------
@@ -98,3 +98,48 @@ Second reading
      - serious
      - The specification states that a core reset discards commands, operations and events in flight, and the fabric domain sets the sticky CORE_RESET bit, which can raise irq.
      - ``resets`` with ``domain=core`` and ``sweep_core`` (pass)
+
+Release 1.2 reading
+-------------------
+
+The plan's power recovery for release 1.2 was read against release 1.1's reports before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11
+     - The wrapper's ICGx1 cannot drive a macro's 25 fF clock pin: 220 to 237 ps of slew at TT and 385 ps at SS, which would clock every macro 23 to 110 ps late against 50 ps of hold on its inputs.
+     - serious
+     - The clock stage sizes each SRAM gate to ICGx8DC, places it beside the macro's clock pin and feeds it early from the tree, with a gate delay of 44 ps in its estimate.
+     - ``make clock-tree`` on route-8, SRAM table at SS, TT and FF: macro clock pins at 32.6 to 33.4 / 21.8 to 22.7 / 16.2 to 17.0 ps of slew at SS / TT / FF (runs/route-8-clock-tree.txt), and sign-off's clock slew and timing checks (signoff-7, pass)
+   * - R12
+     - Downsized clock gates and buffers pass the 60 ps clock slew limit at TT but slow the slow corner's edges, which no constraint limits.
+     - serious
+     - Release 1.1's worst clock-pin slew at SS was measured first (56.8 ps, runs/power-1.rst), and every level of the tree is sized to a slew limit at SS below it. A clone still over 50 ps at ICGx4 steps up, and SRAM gates are fed from nets within 45 um.
+     - ``make clock-tree``, worst clock-pin slew by corner: 53.9 / 38.6 / 34.8 ps at SS / TT / FF on route-8 against 56.8 / 38.9 / 31.2 ps at SS / TT / FF on route-7
+   * - R13
+     - bank00, cap2 and cap3 found no tree net within 60 um early enough in release 1.1, and a gate is slower than the buffer that it replaces.
+     - serious
+     - The claim was dropped. The three macros keep the nearest-net limit, now 45 um, and their input hold buffers.
+     - ``make hold-buffers``, with the SRAM input buffers per macro after the tree: 98, 98, 106 and 106 on cap0 to cap3, 0 to 2 on the banks (runs/route-8-hold-buffers.txt). bank00's clock was later delayed in the repair stage, whose hold repair inserted 1,244 buffers (runs/signoff-7.rst)
+   * - R14
+     - Resizing all 747 clones saves at most 0.5 mW, so sizing alone cannot bring the tree back to release 1.0's 5.3 mW.
+     - minor
+     - The aim is 6.8 mW. The small clones are merged, and the taps and trunk, which drew 4.4 of release 1.1's 7.85 mW, are sized to their loads too.
+     - runs/power-1.rst (release 1.1 split), and sign-off's clock power: 5.78 mW at TT on route-8 against 7.85 mW (signoff-7) (``make clock-power``, runs/signoff-7-clock-power.txt)
+   * - R15
+     - Cutting the scan-hop hold buffers to 300 leaves 1,795, above the planned total of 1,700.
+     - minor
+     - The total aim is 1,800.
+     - ``make hold-buffers`` on route-8's clock-stage database: 1,724 in all, 277 on scan hops (170 across branches, 107 within one), runs/route-8-hold-buffers.txt
+   * - R16
+     - ``make clock-tree`` fails on a gate that clocks no register, and each new SRAM gate clocks only a macro.
+     - minor
+     - The report accepts a gate whose only loads are SRAM clock pins and lists its arrival with the SRAMs. It still fails on a gate with an open output.
+     - ``make clock-tree`` on route-8 (passes), and on a copy of route-8's clock-stage database with cap0's gate output disconnected (fails: "output of u_capture.u_cap0.u_clock_gate.u_icg (ICGx8DC_ASAP7_75t_L) on core_clk is unconnected")

@@ -130,6 +130,8 @@ Tables and memories
 
 All eight macros are ``fakeram_256x128`` (16.72 x 84 um, every signal pin on the west edge on M4, typical timing view only). The platform's simulation model ORs a write into the old word, so ``dpd_sram`` contains its own model for simulation, which overwrites, and is named as the macro's model in the sign-off configuration.
 
+Each ``dpd_sram`` gates its macro's clock with its own ``dpd_clock_gate`` (``u_clock_gate``), enabled by the same signal that drives ce_in, with ``scan_en`` as test enable. The macro's view charges 1.345 pJ on every clock edge, whatever ce_in does, about 3.0 mW per macro at 1.10592 GHz. A capture macro is accessed about one cycle in 48 during a pass, so its gate stops most of that. ce_in stays connected, so the macro's function never depends on the gate. The enable is a register output in both units (``bank_enable`` in the sequencer, ``macro_enable`` in the capture unit), and it reaches the gate one gate delay earlier than it reaches ce_in.
+
 ================================================  ===================  ===================================================================
 Macro                                             Use                  Word
 ================================================  ===================  ===================================================================
@@ -184,7 +186,7 @@ Clock            Port           Period                                Domain
 ``fabric_clk``   ``fabric_clk`` 2.5 ns, asynchronous to the core      AHB slave and register file
 ===============  =============  ====================================  ========================================
 
-Port budgets count from each clock's mean arrival at its registers, so every register on a port path must be clocked within 45.2 ps of that mean at every corner (5% of the core period). The clock stage builds the core clock's tree itself. Each clock gate is cloned for every compact group of up to 16 of its registers, and each clone stands at its group. A trunk of four levels of four, from a buffer beside the pin, ends in taps that each drive up to 12 clock gates, and the free registers of a tap's square hang on it through one buffer that stands in for a gate's delay. Every register is then seven cells from the pin. Each SRAM is clocked ahead of the registers that launch into it, by what hold at its inputs needs and as far as setup allows. The fabric clock's tree is left to the tree builder. After the tree, the clock stage feeds a clock gate whose registers are mostly port registers, and then any single port register still over 20 ps late, from an earlier net on its own path.
+Port budgets count from each clock's mean arrival at its registers, so every register on a port path must be clocked within 45.2 ps of that mean at every corner (5% of the core period). The clock stage builds the core clock's tree itself. Each clock gate is cloned for every compact group of up to 16 of its registers, and each clone stands at its group. A trunk of four levels of four, from a buffer beside the pin, ends in taps that each drive up to 12 clock gates, and the free registers of a tap's square hang on it through one buffer that stands in for a gate's delay. Every register but a few port registers is then seven cells from the pin. Each clone and each tree buffer below the trunk's first level is then sized to its loads, from the smallest size up, so that the slew at its loads at SS stays within its level's limit (30 ps below a gate, 25 ps below a free register's buffer, 20 ps below a tap, 35 ps below the trunk), and a clone of up to four registers is merged into a neighbouring clone of the same gate where the group stays within 20 registers and 45 um. Each SRAM's gate, sized to ICGx8DC and placed beside the macro's clock pin, is fed from a tree net within 45 um so that the macro is clocked ahead of the registers that launch into it, by what hold at its inputs needs and as far as setup allows. The fabric clock's tree is left to the tree builder. After the tree, the clock stage feeds a clock gate whose registers are mostly port registers, and then any single port register still over 20 ps late, from an earlier net on its own path. A port register over 20 ps early is clocked through a delay buffer of its own. Finally each scan chain is stitched again so that the flops of one clone follow each other and a hop between clones goes from a later clock arrival to an earlier one. On the routed wires, the repair stage delays an SRAM's clock gate by buffers where the macro's inputs miss setup, as far as the paths from its outputs allow, and repairs the hold that this costs.
 
 Each reset port goes through a ``dpd_reset_sync`` in its own domain (three flip-flops in the core, two in the fabric), and its output resets the control registers synchronously. ASAP7's scan flip-flop has no asynchronous reset. Datapath registers are not reset and are qualified by valid bits. Each synchronized reset is also passed through a ``dpd_sync`` into the other domain. The core reset clears both ends of both crossings, so a core reset leaves no stale request or acknowledge behind. The fabric reset clears both ends of the status crossing, but it does not touch the command request toggle or the core's copy of it, so a command that was sent before the reset reached the slave runs exactly once and no old toggle can decode as a new command. In scan mode the reset ports drive the resets directly.
 
@@ -201,7 +203,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`
 Clock gating
 ~~~~~~~~~~~~
 
-Register groups that hold still for most cycles are clocked through ``dpd_clock_gate``: the capture write register, the lane and update pipeline (gated off outside a pass), the export prefetch buffer and output register, and the register file. The gate's test enable is ``scan_en``, so every flip-flop shifts in scan mode.
+Register groups that hold still for most cycles are clocked through ``dpd_clock_gate``: the capture write register, the lane and update pipeline (gated off outside a pass), the export prefetch buffer and output register, and the register file. The gate's test enable is ``scan_en``, so every flip-flop shifts in scan mode. Each SRAM has a gate of its own, enabled with its ce_in (Tables and memories).
 
 Floorplan
 ---------

@@ -51,8 +51,8 @@ remove_fillers
 global_route -start_incremental
 
 # Clock an SRAM later where its inputs miss setup on the routed wires, through delay buffers ahead of its clock gate,
-# as far as the paths from its outputs allow. The clock stage's estimate put bank00's gate 40 ps later than the routed
-# wires did on route-8, and the write data that bank_write_init selects in every bank then missed setup by 40 ps.
+# as far as the paths from its outputs allow. On route-8 the write data that bank_write_init selects in every bank had
+# 10 ps of setup at global route and missed by 62 ps at bank00 on the routed wires.
 # Hold repair below takes what the later clock costs at the macro's inputs.
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_estimate 18.0

@@ -256,3 +256,43 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0 router, 0 judged deck markers
      - 10,860
      - signoff-6.rst, tree-2.rst
+   * - power-1
+     - f281c5f (signoff-6's build folder)
+     - release 1.1's clock power split by part of the tree, worst clock-pin slew by corner, SRAM input hold buffers by macro
+     -
+     -
+     -
+     -
+     -
+     - 10,860
+     - power-1.rst
+   * - tree-3
+     - 52a7ca0 (trials before it)
+     - clock stage trials t1 to t14 with SRAM clock gates, from the placed database of 52a7ca0's RTL
+     - +0.2
+     - 0
+     - +14.8 (FF, before routing)
+     -
+     -
+     -
+     - tree-3.rst
+   * - route-8
+     - 52a7ca0 (stages to touch-up), 2ad4c63 (repair stage on)
+     - SRAM clock gates, tree sized to its loads, scan order by clone; an SRAM clock delayed in the repair stage
+     - +2.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,758
+     - tree-3.rst, signoff-7.rst
+   * - signoff-7
+     - route-8, clean clone at 52a7ca0 moved to 2ad4c63 and 08d3d62
+     - sign-off of the closed block and of its Vt recovery, with --record: SIGNOFF PASS both
+     - +2.9 / +4.3
+     - 0
+     - +7.9 / +10.6 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,758
+     - signoff-7.rst, power-1.rst

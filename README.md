@@ -3,10 +3,52 @@ Illimani-DPD
 
 Illimani-DPD is the dual-band two-dimensional lookup-table predistortion adapter of a radio-unit transmitter chip. It captures 1,024 aligned pairs of transmitted samples and PA feedback for two bands, trains one 16 x 16 table of complex gains per band and memory tap by per-cell LMS with indirect learning, and exports the trained tables to the forward predistorter that sits in the block's notch. It is one flat ASAP7 block, `illimani_dpd`, with a 904 ps core clock (1.10592 GHz), a 400 MHz AHB-Lite fabric clock and eight `fakeram_256x128` macros. The chip holds four copies.
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power at the function, clocks, outline, floorplan and limits of release 1.1. One `make signoff` from a clean clone at commit 52a7ca0 built the flow (route-8) through the touch-up stage and stopped in the Vt stage, because bank00's inputs missed setup. The repair and touch-up stages were changed (2ad4c63), and the same build went on from the repair stage at that commit. Sign-off run signoff-7 (runs/signoff-7.rst) then gave **SIGNOFF PASS** for the closed block `illimani_dpd` and for its Vt recovery `illimani_dpd_vt`, and every own check passed. `signoff run --release` then passed on both configurations (Release runs, below).
+
+Three changes make the release:
+
+- **SRAM clock gates.** Each `dpd_sram` gates its macro's clock with a `dpd_clock_gate` of its own, enabled by the signal that drives ce_in, with `scan_en` as test enable. The macro's view charges 1.345 pJ on each clock edge whatever ce_in does, and a capture macro is accessed about one cycle in 48 during a pass. ce_in stays connected, so the macro never depends on the gate. This is an RTL change after freeze, made for release 1.1's power report by instance (runs/power-1.rst). The clock stage sizes each gate to ICGx8DC, places it beside the macro's clock pin and feeds it from a tree net within 45 um, as early as the macro's input hold needs and setup allows.
+- **A tree sized to its loads.** Clones of one to four registers are merged into a neighbouring clone of the same gate. Every clone, tap, free-register buffer and lower trunk buffer starts at its smallest size and steps up until the slew at its loads at SS is within its level's limit. A port register that ends up over 20 ps early gets a delay buffer of its own. runs/tree-3.rst records the trials.
+- **Scan order by clone.** After the tree, flow/scan_order.tcl stitches each chain again, so that the flops of one clone follow each other and a hop between clones goes from a later clock arrival to an earlier one.
+
+| Figure | Release 1.1 (signoff-6) | Release 1.2 (signoff-7) | Aim |
+|---|---|---|---|
+| Power at TT on the workload, closed | 89.3 mW | 72.7 mW | at most 78 mW: met |
+| clock / sequential / combinational / macros | 7.85 / 8.78 / 15.51 / 57.12 mW | 5.78 / 8.76 / 15.15 / 42.99 mW | |
+| Clock tree power at TT | 7.85 mW | 5.78 mW | at most 6.8 mW: met |
+| Power at TT, Vt | 88.3 mW | 71.7 mW | |
+| Hold buffers after the tree, all | 3,016 | 1,724 | at most 1,800: met |
+| of which on scan hops across branches / within one branch | 1,521 / 170 | 170 / 107 | at most 300 together: met |
+| of which functional / shared / input ports | 493 / 227 / 605 | 799 / 26 / 622 | |
+| Hold buffers inserted by every stage (tree, global route, repair, touch-up) | 3,016 + 2,658 + 9 + 0 = 5,683 | 1,724 + 69 + 1,244 + 17 = 3,054 | |
+| Setup WNS at SS, closed / Vt | +8.5 / +8.7 ps | +2.9 / +4.3 ps | at least +7.7 ps: **missed** |
+| Hold WNS at SS / TT / FF, closed | +28.6 / +19.4 / +12.2 ps | +27.9 / +19.4 / +7.9 ps | not negative: met |
+| Hold WNS at SS / TT / FF, Vt | +41.0 / +24.8 / +10.0 ps | +32.9 / +21.4 / +10.6 ps | not negative: met |
+| Clock slew at TT, closed | 38.9 ps | 38.6 ps | at most 54 ps: met |
+| Worst clock-pin slew at SS | 56.8 ps | 53.9 ps | not above 56.8 ps: met |
+| Port-register spread at SS | 27.8 ps | 14.9 ps | at most 30 ps: met |
+| Core clock mean insertion / skew at SS | 267.8 / 61.6 ps | 271.4 / 59.3 ps | at most 277.8 / 71.6 ps: met |
+| Placed cells, cell area | 78,416, 10,860 um2 | 78,365, 10,758 um2 | |
+| Leakage at TT, closed / Vt | 1.199 / 1.061 mW | 1.194 / 1.062 mW | |
+| IR drop, VDD / VSS, closed | 2.27 / 2.31% | 2.01 / 2.11% | at most 3% |
+
+Insertion delay and skew are sign-off's figures at SS over the core registers, midway between early and late arrival. Hold buffers are counted by `make hold-buffers` on the clock stage's database (runs/route-8-hold-buffers.txt), and the clock tree's power by part by `make clock-power` (runs/signoff-7-clock-power.txt). Power, leakage and IR drop rest on the SRAM's typical view. The workload's pass keeps the four table macros enabled in every cycle, so their gates save little there, and the capture macros' clock pins now draw 0.09 mW each against 2.98 mW.
+
+One aim was missed. Setup at SS closed with +2.9 ps, against an aim of at least +7.7 ps, on a path inside the update unit (u_update.valid[1] to u_update.operand_code[2][4]). The repair stage repairs setup to a 5 ps margin and then routes the whole block again. On route-8 it changed 1,375 cells, against 129 on route-7. 1,244 of them are hold buffers that it inserted once bank00's clock was delayed, and the new route took 2.1 ps of the margin. They come on top of the 1,724 counted after the tree, where the hold-buffer aim is judged. Over every stage the flow inserted 3,054 hold buffers, against 5,683 in release 1.1, whose global-route stage added 2,658. No further repair round was run before this release.
+
+The routed database of route-8 missed setup at SS by 62 ps on bank00's inputs. The write data that `bank_write_init` selects in all four banks, through a buffer tree of 512 loads, had met setup at global route and missed it on the routed wires. The repair stage now puts delay buffers ahead of an SRAM's clock gate where its inputs miss setup, as far as the paths from its outputs allow: five for bank00 and one for bank01 on route-8. Its hold repair then inserted 1,244 buffers. The repair stage's new route also left 11 pins up to 15 ps over the slew limit, which stopped the Vt stage, and the touch-up stage now repairs them.
+
+### Rebuilding release 1.1
+
+Release 1.1 is commit f281c5f, with the views and power goals of f06daf7. To rebuild it, check out f281c5f in a clean clone and run `make signoff` with an empty build folder at the default 12 threads.
+
 Release 1.1
 -----------
 
-Release 1.1 is signed off. It rebuilds the clock tree and its hold repair, and the flow now times each corner's port budgets as sign-off does. The RTL, synthesis, floorplan, placement and scan stitching are those of release 1.0. One `make signoff` from a clean clone (flow run route-7, sign-off run signoff-6, runs/signoff-6.rst) gave **SIGNOFF PASS** for the closed block `illimani_dpd` and for its Vt recovery `illimani_dpd_vt`, and every own check passed. The clone was made at commit e7dbc20 and moved to f06daf7 during its repair stage. f06daf7 adds only the views of this release and the power goals, which no flow stage reads. `signoff run --release` then passed on both configurations (Release runs, below).
+Release 1.1 was signed off in signoff-6. It rebuilds the clock tree and its hold repair, and the flow now times each corner's port budgets as sign-off does. The RTL, synthesis, floorplan, placement and scan stitching are those of release 1.0. One `make signoff` from a clean clone (flow run route-7, sign-off run signoff-6, runs/signoff-6.rst) gave **SIGNOFF PASS** for the closed block `illimani_dpd` and for its Vt recovery `illimani_dpd_vt`, and every own check passed. The clone was made at commit e7dbc20 and moved to f06daf7 during its repair stage. f06daf7 adds only the views of this release and the power goals, which no flow stage reads. `signoff run --release` then passed on both configurations (Release runs, below).
 
 The clock stage clones every clock gate for each compact group of up to 16 of its registers and hangs the clones and the free registers on a trunk of four levels of four that it builds itself, so every register is seven cells from the pin. It clocks each SRAM ahead of the registers that launch into it, as far as setup allows, to save hold buffers on the SRAM inputs. runs/tree-2.rst measures release 1.0's tree, finds the causes and records the trials.
 
@@ -52,77 +94,76 @@ Layout
 
 ![Placed layout after the Vt recovery](doc/images/layout.png)
 
-The placement of route-7 after the Vt recovery, drawn from its DEF by `make picture` without fill, decap and taps, with cells coloured by unit (S = 231.66 um). The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant.
+The placement of route-8 after the Vt recovery, drawn from its DEF by `make picture` without fill, decap and taps, with cells coloured by unit (S = 231.66 um). The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant.
 
-![Core clock tree](doc/images/tree-release-1.1.png)
+![Core clock tree](doc/images/tree-release-1.2.png)
 
-The clock tree of route-7 (`make tree-picture`): root and trunk buffers by level, the clock gate clones as red squares, and the registers of each leaf net in one colour. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm.
+The clock tree of route-8 (`make tree-picture`): root and trunk buffers by level, the clock gates and clones as red squares (the eight SRAM gates beside their macros' pins), and the registers of each leaf net in one colour. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm.
 
 ![Routing congestion](doc/images/congestion.png)
 
-Track usage of route-7 in 5 um tiles on M2 to M7 (`make congestion-map`): 10.7% on average, at most 36.6% over all layers and 61.6% on one layer (M6), with no tile over 80% (runs/route-7-congestion.txt).
+Track usage of route-8 in 5 um tiles on M2 to M7 (`make congestion-map`): 10.3% on average, at most 35.4% over all layers and 64.2% on one layer (M6), with no tile over 80% (runs/route-8-congestion.txt).
 
 Targets and results
 -------------------
 
-Figures name the run that gave them (runs/runs.rst). signoff-6 judged route-7, before (closed) and after the Vt recovery (Vt).
+Figures name the run that gave them (runs/runs.rst). signoff-7 judged route-8, before (closed) and after the Vt recovery (Vt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact against the reference model | every export beat | 16 of 16 bench items pass | signoff-6 |
-| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-6 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-6 |
-| Mutants caught | the limits' bars | 100%, control 100% | signoff-6 |
-| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24, closed and Vt | signoff-6 |
-| Registers against the synthesized netlist (equiv) | every register | 8,811 of 8,811 proved, closed and Vt, with 747 clock gate clones | signoff-6 |
-| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +8.5 ps closed, +8.7 ps Vt | signoff-6 |
-| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +28.6 / +19.4 / +12.2 ps closed, +41.0 / +24.8 / +10.0 ps Vt | signoff-6 |
-| Slew, capacitance, port buffers | the limits | pass | signoff-6 |
-| Port skew of the core clock | within 45.2 ps of the mean at every corner | 27.8 ps (worst corner) | signoff-6 |
-| Clock slew at TT | at most 60 ps | 38.9 ps closed, 38.6 ps Vt | signoff-6 |
-| Static IR drop | 3% per rail | 2.31% closed, 2.28% Vt (estimate with the typical SRAM view) | signoff-6 |
-| Power at TT on the workload | reported | 89.3 mW closed, 88.3 mW Vt (estimate) | signoff-6 |
-| Leakage at TT | below the closed block's | 1.199 mW closed, 1.061 mW Vt (estimate) | signoff-6 |
-| Crossings | every synchronizer | pass | signoff-6 |
-| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and opens | signoff-6 |
-| Vt recovery frozen against the closed block | logic, placement, pins, outline, tree, metal | pass: 21,765 cells resized, 0 moved, 0 nets rerouted | signoff-6 |
-| Die area | at most 53,670 um2 | 53,666 um2 (231.66 um square bounding the L) | signoff-6 |
-| Utilization of the L | 53% at RTL freeze | 54.4% after placement | route-7 |
-| Placed cells | about 50,000 (estimate) | 68,376 synthesized, 78,416 placed with taps, clock, hold and repair buffers | signoff-6 |
+| Bit-exact against the reference model | every export beat | 16 of 16 bench items pass | signoff-7 |
+| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-7 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-7 |
+| Mutants caught | the limits' bars | 100%, control 100% | signoff-7 |
+| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24, closed and Vt | signoff-7 |
+| Registers against the synthesized netlist (equiv) | every register | 8,811 of 8,811 proved, closed and Vt, with the clock gate clones and the eight SRAM gates | signoff-7 |
+| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +2.9 ps closed, +4.3 ps Vt | signoff-7 |
+| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +27.9 / +19.4 / +7.9 ps closed, +32.9 / +21.4 / +10.6 ps Vt | signoff-7 |
+| Slew, capacitance, port buffers | the limits | pass | signoff-7 |
+| Port skew of the core clock | within 45.2 ps of the mean at every corner | 14.9 ps (worst corner) | signoff-7 |
+| Clock slew at TT | at most 60 ps | 38.6 ps closed, 38.0 ps Vt | signoff-7 |
+| Static IR drop | 3% per rail | 2.11% closed, 2.09% Vt (estimate with the typical SRAM view) | signoff-7 |
+| Power at TT on the workload | reported | 72.7 mW closed, 71.7 mW Vt (estimate) | signoff-7 |
+| Leakage at TT | below the closed block's | 1.194 mW closed, 1.062 mW Vt (estimate) | signoff-7 |
+| Crossings | every synchronizer | pass | signoff-7 |
+| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and opens | signoff-7 |
+| Vt recovery frozen against the closed block | logic, placement, pins, outline, tree, metal | pass: 0 changes to logic, placement, pins, outline, tree and every metal and via layer | signoff-7 |
+| Die area | at most 53,670 um2 | 53,666 um2 (231.66 um square bounding the L) | signoff-7 |
+| Utilization of the L | 53% at RTL freeze | 54.4% after placement | route-8 |
+| Placed cells | about 50,000 (estimate) | 68,418 synthesized, 78,365 placed with taps, clock, hold and repair buffers | signoff-7 |
 
 Vt shares of the placed standard cells (scripts/vt_shares.tcl, runs/vt-eco.rst). The specification asks for at most 32% SLVT and at least 30% RVT.
 
 | Flavor | Closed (final.v) | After the recovery (vt.v) |
 |---|---|---|
-| SLVT | 16.64% | 0.61% |
-| LVT | 16.38% | 10.69% |
-| RVT | 66.98% | 88.70% |
+| SLVT | 16.25% | 0.74% |
+| LVT | 16.05% | 10.16% |
+| RVT | 67.70% | 89.10% |
 
-Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,120.2 to 292.8 uW. The macros' leakage (1.031 mW at TT) rests on their typical view and is not changed by the recovery.
+Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,086.4 to 288.2 uW (route-8). The macros' leakage (1.031 mW at TT) rests on their typical view and is not changed by the recovery.
 
 Release runs
 ------------
 
-After the views and the power goals were committed (f06daf7), `signoff run --release` ran on both configurations on signoff-6's build folder:
+After the views and the power goals of release 1.2 were committed (08d3d62), `signoff run --release` ran on both configurations on signoff-7's build folder:
 
     SIGNOFF PASS illimani_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
 
 Both runs also passed record, which compares the figures with runs/signoff.csv, and goals, which holds the power goals. The recovery's rebuilt check passed on the committed views. lock is not applicable in a clone outside the project's workspace. signoff/pending is empty.
 
-A first pair of release runs, on the build folder of the continued b206c4d run and beside two other runs, gave PASS for the recovery (30 passed) and FAIL for the closed block on rtl. There the RTL read with read_slang ended with an empty log, the check fell back to other readers, and 426 registers were left unmatched. The same check passed in both sign-off runs and in the repeated release run, on the same netlist and RTL. The cause of the failed read was not found.
+A first pair of release runs was started without an output folder of its own while the own checks still read signoff-7's output, and was stopped within a minute. The release runs above then wrote that folder again, and the own checks that read it (worst paths, clock power and timing agreement), which had failed on the emptied folder, ran again on it and passed.
 
 What stays open:
 
-- The mean insertion delay of the core clock (267.8 ps at SS) and its skew (61.6 ps) miss the aims of 240 and 60 ps, for the causes given under Release 1.1.
-- The clock tree draws 2.5 mW more at TT than release 1.0's.
-- 1,521 hold buffers sit on scan hops between clones of one clock gate, because the stitcher orders each chain by gate, not by clone.
-- The clock stage could not feed three SRAMs early enough from a tree net within 60 um of their pins: bank00, cap2 and cap3 arrive 45 to 63 ps after their targets with the placement estimate, so their inputs keep more hold buffers.
-- The first `make signoff` of this release, at b206c4d, stopped in the Vt stage on one cell whose loads a later batch had taken over the slew ceiling. The stage now steps such a cell back (e7dbc20), and signoff-6 ran at that commit.
+- Setup at SS closed with +2.9 ps (closed) and +4.3 ps (Vt), below the aim of +7.7 ps (Release 1.2).
+- The clock stage's estimate misjudged bank00's input setup by 72 ps against the routed wires, and the repair stage made up for it with five clock delay buffers and 1,244 hold buffers. Where the 72 ps came from was not traced.
+- cap2 and cap3 find no tree net within 45 um early enough, so they arrive about 65 ps after their targets with the placement estimate and their inputs keep 106 hold buffers each after the tree.
+- The tree's first level and root still drive 64 to 91 um of wire to the next level, about 80 ps of slew at SS with the estimate.
 - The four-state reset check runs on the netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).
 - The SRAM has a typical-only view, so IR drop, power, leakage and the SRAM arcs of the Liberty models are estimates.
-- The placed cell count (78,416) is well above the estimate of about 50,000.
-- scripts/clock_tree.tcl and scripts/port_skew.tcl repeat nine lines that load one corner.
+- The placed cell count (78,365) is well above the estimate of about 50,000.
+- scripts/clock_tree.tcl and scripts/port_skew.tcl repeat nine lines that load one corner, scripts/clock_power.tcl repeats clock_tree.tcl's eight-line cell sorter, and flow/eco.tcl's SRAM delay buffers repeat the shape of flow/cts.tcl's ten-line insertion loop (`duplicates`).
 
 RTL freeze
 ----------
@@ -138,20 +179,21 @@ Besides sign-off the project runs its own checks, each of which was seen to fail
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through all nine chains | `make scan-shift`, `make scan-shift-vt` | 19 passed, 0 failed on the final and on the recovered netlist of route-7 |
-| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-7 |
-| Floorplan and scan targets | `make check-floorplan` | all items pass on route-7, 54.4% of the L; fails on route-4's placed database, where 2 first stages feed more |
-| Congestion picture | `make congestion-map` | no tile over 80% on route-7; fails on a database without routing |
-| Worst path excerpts | `make worst-paths` | worst setup and hold path of each corner with both clock paths (runs/signoff-6-paths.txt); fails on a missing corner, report or line it cannot read, or a slack that is not sign-off's |
-| Port-register spread by interface | `make port-skew` | core 31.1 / 24.7 / 21.0 ps at SS / TT / FF after routing, by OpenROAD's extraction and late arrivals (runs/route-7-port-skew.txt) |
-| Hold buffers by kind | `make hold-buffers` | 3,016 after the tree, every one classified (runs/route-7-hold-buffers.txt); fails on a buffer of unknown kind |
-| Clock tree insertion delay, skew, levels and branches | `make clock-tree` | runs/route-7-clock-tree.txt; fails on a missing database or a clock gate with an open output (runs/tree-2.rst) |
-| Hold pairs before repair and their shared clock path | `make hold-pairs` | runs/route-7-hold-pairs.txt, on the clock stage's database before repair |
-| Tree picture | `make tree-picture` | doc/images/tree-release-1.1.png; fails on a missing database or an open gate output |
-| Flow timing against sign-off | `make timing-agreement`, `make timing-agreement-vt` | runs/route-7-timing-agreement.txt; fails on a difference over 2 ps or a figure it cannot read |
-| Vt shares | `make vt-shares` | pass on route-7's recovered netlist; fails on a netlist with its RVT cells renamed SLVT (runs/vt-eco.rst) |
+| Scan shift through all nine chains | `make scan-shift`, `make scan-shift-vt` | 19 passed, 0 failed on the final and on the recovered netlist of route-8, with the chains ordered by clone |
+| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-8 |
+| Floorplan and scan targets | `make check-floorplan` | all items pass on route-8, 54.4% of the L; fails on route-4's placed database, where 2 first stages feed more |
+| Congestion picture | `make congestion-map` | no tile over 80% on route-8; fails on a database without routing |
+| Worst path excerpts | `make worst-paths` | worst setup and hold path of each corner with both clock paths (runs/signoff-7-paths.txt); fails on a missing corner, report or line it cannot read, or a slack that is not sign-off's |
+| Port-register spread by interface | `make port-skew` | core 17.3 ps at SS after routing, by OpenROAD's extraction and late arrivals (runs/route-8-port-skew.txt) |
+| Hold buffers by kind | `make hold-buffers` | 1,724 after the tree, every one classified, with the SRAM input buffers by macro (runs/route-8-hold-buffers.txt); fails on a buffer of unknown kind |
+| Clock tree insertion delay, skew, levels and branches | `make clock-tree` | runs/route-8-clock-tree.txt, with each SRAM's gate and the worst clock-pin slew by corner; fails on a missing database or a clock gate with an open output (runs/tree-2.rst, and an SRAM gate of route-8 in the review table) |
+| Hold pairs before repair and their shared clock path | `make hold-pairs` | runs/route-8-hold-pairs.txt, on the clock stage's database before repair |
+| Tree picture | `make tree-picture` | doc/images/tree-release-1.2.png; fails on a missing database or an open gate output |
+| Flow timing against sign-off | `make timing-agreement`, `make timing-agreement-vt` | runs/route-8-timing-agreement.txt; fails on a difference over 2 ps or a figure it cannot read |
+| Clock power by part of the tree | `make clock-power` | runs/signoff-7-clock-power.txt, 5.78 mW in the tree; fails on a missing file, an unread line, a tree cell without a power figure or a total that is not sign-off's (runs/power-1.rst) |
+| Vt shares | `make vt-shares` | pass on route-8's recovered netlist; fails on a netlist with its RVT cells renamed SLVT (runs/vt-eco.rst) |
 
-The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one. Neither the check nor the stitcher traced a first stage through the scan-mode reset bypass gate. Both now trace up to four levels of gates: the check fails on route-4's placed database and passes on route-5's, and sign-off's crossings check passes on route-5. The SDC sets no clock-path slew limit, so no clock-pin slew script is needed beside sign-off's own clock slew check.
+The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one. Neither the check nor the stitcher traced a first stage through the scan-mode reset bypass gate. Both now trace up to four levels of gates: the check fails on route-4's placed database and passes on route-5's, and sign-off's crossings check passes on route-5. The SDC sets no clock-path slew limit, so `make clock-tree` reports the worst clock-pin slew at each corner beside sign-off's own clock slew check at TT.
 
 
 Tools
@@ -178,8 +220,8 @@ Build
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make report-units` | cells by unit and floorplan region |
 | `make cts`, `make global_route`, `make detail_route` | clock tree, global and detailed route |
-| `make eco` | repair on the routed database from extracted parasitics, routed again where it changed anything |
-| `make touchup` | hold repair on the repaired route, rerouting only the nets whose pins changed |
+| `make eco` | repair on the routed database from extracted parasitics, with SRAM clocks delayed where their inputs miss setup, routed again where it changed anything |
+| `make touchup` | slew and hold repair on the repaired route, rerouting only the nets whose pins changed |
 | `make final` | final database and GDS of the closed block |
 | `make vt` | Vt recovery on the closed database: cells swapped between flavors by slack, no cell moved, no wire changed |
 | `make views`, `make save-views` | hand-off views of the recovered block (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), and the copy of LEF and Liberty into views/ |
@@ -187,6 +229,7 @@ Build
 | `make signoff` | every stage from an empty build folder, `signoff run --record` on the closed block and on its recovery, and the own checks |
 | `make signoff-vt` | sign-off of the recovered block and its Vt shares |
 | `make clock-tree`, `make hold-pairs`, `make tree-picture` | the clock tree's insertion delay and skew at SS, TT and FF, the hold pairs before repair, and its picture |
+| `make clock-power` | the clock tree's power by part, from the last sign-off run's power by instance |
 | `make timing-agreement`, `make timing-agreement-vt` | the flow's worst slack against the last sign-off run's, at every corner |
 
 The flow runs at 12 threads unless THREADS says otherwise, the count at which the recorded runs were made. Routing results can depend on the thread count, so repeat a run at the same count.
