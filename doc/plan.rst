@@ -263,9 +263,11 @@ export control                     ``export_start`` and ``export_done`` are one-
 export read                        ``export_read`` and ``export_read_addr`` ({tap, node_a, node_b}) in cycle t give the
                                    word in ``bank_word[{node_a[0], node_b[0]}]`` in cycle t + 3. The export unit issues at
                                    most one read a cycle and only as far as its prefetch buffer has room.
-bank port                          ``bank_address[b]``, ``bank_enable[b]``, ``bank_write`` and ``bank_write_init`` are driven from
-                                   registers in the sequencer and are valid at the macro in the cycle named by the schedule.
-                                   ``bank_word[b]`` is the read register, loaded in the cycle after every read.
+bank port                          ``bank_address[b]``, ``bank_enable[b]``, ``bank_write`` and ``bank_write_init[b]`` are driven
+                                   from registers in the sequencer and are valid at the macro in the cycle named by the schedule.
+                                   The four bits of ``bank_write_init`` are copies of one select with the same reset and input,
+                                   one for each bank, and are always equal. ``bank_word[b]`` is the read register, loaded in the
+                                   cycle after every read.
 lane input                         the interpolation words of tap m of sample n are in ``bank_word`` in cycle 3m + 3. In the same
                                    cycle the sequencer drives ``lane_valid`` (sample n is 0 to 1,023), ``lane_tap`` = m,
                                    ``lane_last`` (m = TAPS - 1), the parities, fractions and u of sample n - m, and z of sample n.

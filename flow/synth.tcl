@@ -36,6 +36,12 @@ opt_clean
 # They share one input, so opt_merge would fold them back into a single register that fans out to every shifter.
 setattr -set keep 1 w:*step_unit* %ci1 t:\$dff %i
 
+# Keep the select copies apart for the same reason: the write select of each bank, the operand select of each
+# update unit and the band select of each part of the lane's tap sum
+setattr -set keep 1 w:*bank_write_init* %ci1 t:\$*dff %i
+setattr -set keep 1 w:*select_unit* %ci1 t:\$*dff %i
+setattr -set keep 1 w:*band_part* %ci1 t:\$*dff %i
+
 # Keep each bank a module of its own through logic mapping.
 # In the flat design ABC maps the bank's 33-bit one-cycle add as a carry chain of MAJ cells (740 ps);
 # mapped on its own, the bank keeps the prefix form (614 ps at synthesis, runs/route-1.rst).
@@ -93,4 +99,9 @@ tee -o $out/reports/synth_check.txt check
 tee -o $out/reports/synth_stat.txt stat {*}[concat {*}[lmap lib $libs {list -liberty $lib}]]
 check -assert -mapped
 select -assert-count 30 */*step_unit* t:DFFHQN* %i
+tee -o $out/reports/synth_write_select.txt select -list */*bank_write_init* t:DFFHQN* %i
+tee -a $out/reports/synth_write_select.txt select -count */*bank_write_init* t:DFFHQN* %i
+select -assert-count 4 */*bank_write_init* t:DFFHQN* %i
+select -assert-count 12 */*select_unit* t:DFFHQN* %i
+select -assert-count 2 */*band_part* t:DFFHQN* %i
 write_verilog -noexpr -nohex -nodec $out/synth.v

@@ -169,6 +169,7 @@ module dpd_lane (
   logic [15:0]  z_hold [4];
 
   logic           band [2:7];
+  logic           band_part [2];
   logic [15:0]    node_r00 [2];
   logic [15:0]    node_r01 [2];
   logic [16:0]    diff_a0 [2];
@@ -332,6 +333,28 @@ module dpd_lane (
     end
   end
 
+  // Give each part of the tap sum its own copy of the last band stage, which selects its running sum and z.
+  // One register fanned out to both parts through a buffer tree whose routed wires came out 29 ps slower than estimated.
+  for (genvar part = 0; part < 2; part++) begin : g_band
+    always_ff @(posedge pipeline_clk) begin
+      band_part[part] <= band[6];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check the copies once the band stages have been loaded
+  logic band_loaded = 1'b0;
+  always @(posedge pipeline_clk) begin
+    band_loaded <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (band_loaded) begin
+      assert (band_part[0] == band[7] && band_part[1] == band[7]);
+    end
+  end
+`endif
+
   // Round the cells of the band and take the differences in bank order, then put them in node order.
   always_ff @(posedge pipeline_clk) begin
     logic [15:0] high [4];
@@ -412,7 +435,7 @@ module dpd_lane (
     rows_t rows;
     logic [15:0] z;
     for (int part = 0; part < 2; part++) begin
-      z = band[7] ? z_hold[2 + part] : z_hold[part];
+      z = band_part[part] ? z_hold[2 + part] : z_hold[part];
       rows = '0;
       // Take the top three bits of each product as constants, ones in the sum row and zeros in the carry row.
       // The Booth offset fixes them for every input and synthesis removes those flip-flops, so reading them would only add their power-up value.
@@ -420,8 +443,8 @@ module dpd_lane (
       rows[1] = {3'b000, complex_rows[part][0][1][32:0]};
       rows[2] = {3'b111, complex_rows[part][1][0][32:0]};
       rows[3] = {3'b000, complex_rows[part][1][1][32:0]};
-      rows[4] = info[2].first ? (row_t'($signed(z)) << 14) | row_t'(1 << 13) : (band[7] ? sum_b[part][0] : sum_a[part][0]);
-      rows[5] = info[2].first ? '0 : (band[7] ? sum_b[part][1] : sum_a[part][1]);
+      rows[4] = info[2].first ? (row_t'($signed(z)) << 14) | row_t'(1 << 13) : (band_part[part] ? sum_b[part][0] : sum_a[part][0]);
+      rows[5] = info[2].first ? '0 : (band_part[part] ? sum_b[part][1] : sum_a[part][1]);
       sum_band[part] = compress(rows, 6);
     end
   end

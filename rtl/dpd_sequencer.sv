@@ -56,7 +56,7 @@ module dpd_sequencer
   // bank ports
   output logic [3:0]   bank_enable,
   output logic         bank_write,
-  output logic         bank_write_init,
+  output logic [3:0]   bank_write_init,
   output logic [127:0] bank_init_word,
   output logic [7:0]   bank_address [4],
 
@@ -352,11 +352,20 @@ module dpd_sequencer
     if (reset) begin
       bank_enable <= '0;
       bank_write <= 1'b0;
-      bank_write_init <= 1'b0;
     end else begin
       bank_enable <= next_enable;
       bank_write <= next_write;
-      bank_write_init <= next_write_init;
+    end
+  end
+
+  // Drive each bank's write select from a register of its own, so that one bank's 128 write-data muxes load it
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write_init
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bank_write_init[bank] <= 1'b0;
+      end else begin
+        bank_write_init[bank] <= next_write_init;
+      end
     end
   end
 
@@ -437,6 +446,9 @@ module dpd_sequencer
       for (int bank = 0; bank < 4; bank++) begin
         assert (address_history[1][bank] == bank_address[bank]);
       end
+    end
+    if (!reset) begin
+      assert (bank_write_init == 4'b0000 || bank_write_init == 4'b1111);
     end
   end
 

@@ -85,6 +85,7 @@ module dpd_update (
   logic [4:0]       step_unit [UNITS];
   logic [5:0]       valid;
   logic [1:0]       select;
+  logic [1:0]       select_unit [UNITS];
   weight_code_t     operand_code [UNITS];
   logic [31:0]      operand_product [UNITS];
   pair_t            partial [UNITS];
@@ -123,6 +124,24 @@ module dpd_update (
 
   assign select = valid[1] ? 2'd2 : (valid[0] ? 2'd1 : 2'd0);
 
+  // Give every unit its own copy of the select, loaded from what the valid shift will hold next cycle.
+  // One register fanned out to the operand muxes of all six units, through a buffer tree, on the slowest path.
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        select_unit[unit] <= 2'd0;
+      end else begin
+        select_unit[unit] <= valid[0] ? 2'd2 : (pipeline_enable & product_valid ? 2'd1 : 2'd0);
+      end
+    end
+
+    always @(posedge clk) begin
+      if (!reset) begin
+        assert (select_unit[unit] == select);
+      end
+    end
+  end
+
   // Keep the step and the rounding constant in registers, because both are static for a pass.
   always_ff @(posedge pipeline_clk) begin
     step_held <= step;
@@ -145,7 +164,7 @@ module dpd_update (
     logic [1:0]  slot;
     part = '{product_a_i, product_a_q, product_b_i, product_b_q};
     for (int unit = 0; unit < UNITS; unit++) begin
-      index = 5'(6 * int'(select) + unit);
+      index = 5'(6 * int'(select_unit[unit]) + unit);
       if (index > 5'd15) begin
         index = index - 5'd6;
       end

@@ -98,7 +98,7 @@ module illimani_dpd (
   // bank control from the sequencer
   logic [3:0]   bank_enable;
   logic         bank_write;
-  logic         bank_write_init;
+  logic [3:0]   bank_write_init;
   logic [127:0] bank_init_word;
   logic [7:0]   bank_address [4];
 
@@ -293,7 +293,7 @@ module illimani_dpd (
     .scan_en(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write),
-    .write_init(bank_write_init),
+    .write_init(bank_write_init[0]),
     .init_word(bank_init_word),
     .address(bank_address[0]),
     .delta(delta_word[0]),
@@ -306,7 +306,7 @@ module illimani_dpd (
     .scan_en(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write),
-    .write_init(bank_write_init),
+    .write_init(bank_write_init[1]),
     .init_word(bank_init_word),
     .address(bank_address[1]),
     .delta(delta_word[1]),
@@ -319,7 +319,7 @@ module illimani_dpd (
     .scan_en(scan_en),
     .enable(bank_enable[2]),
     .write(bank_write),
-    .write_init(bank_write_init),
+    .write_init(bank_write_init[2]),
     .init_word(bank_init_word),
     .address(bank_address[2]),
     .delta(delta_word[2]),
@@ -332,7 +332,7 @@ module illimani_dpd (
     .scan_en(scan_en),
     .enable(bank_enable[3]),
     .write(bank_write),
-    .write_init(bank_write_init),
+    .write_init(bank_write_init[3]),
     .init_word(bank_init_word),
     .address(bank_address[3]),
     .delta(delta_word[3]),
