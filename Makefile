@@ -207,3 +207,4 @@ include mk/tree.mk
 include mk/agreement.mk
 include mk/views.mk
 include mk/vt.mk
+include mk/correlation.mk

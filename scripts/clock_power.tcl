@@ -1,6 +1,7 @@
 # Clock power by tree part
 
 source flow/settings.tcl
+source scripts/corner_session.tcl
 
 proc fail {message} {
     puts "FAIL clock power: $message"
@@ -78,21 +79,6 @@ proc power_of {name} {
     dict get $power $name
 }
 
-proc cell_kind {inst} {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        return macro
-    }
-    if {[string match ICG* $name]} {
-        return gate
-    }
-    if {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
-        return buffer
-    }
-    return other
-}
-
 # Map register clock pins
 set register_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -130,7 +116,7 @@ foreach clock {core_clk fabric_clk} {
             if {($kind eq "gate" && $pin ne "CLK") || ($kind eq "macro" && $pin ne "clk")} {
                 fail "$clock reaches [$inst getName]/$pin"
             }
-            if {$kind in {buffer gate}} {
+            if {$kind in {buffer inverter gate}} {
                 dict set tree $inst $clock
                 set below [expr {$kind eq "gate" ? $inst : $gate}]
                 if {$kind eq "gate"} {

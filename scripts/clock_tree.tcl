@@ -1,6 +1,7 @@
 # Clock tree measurement
 
 source flow/settings.tcl
+source scripts/corner_session.tcl
 
 proc fail {message} {
     puts "FAIL clock tree: $message"
@@ -22,42 +23,16 @@ if {$corner ni {SS TT FF}} {
 if {![string is integer -strict $hold_pairs] || $hold_pairs < 0} {
     fail "HOLD_PAIRS is $hold_pairs, not a count"
 }
-if {![file readable $database]} {
-    fail "no readable database $database"
+set problem [database_problem $database]
+if {$problem ne ""} {
+    fail $problem
 }
 if {$spef ne "" && ![file readable $spef]} {
     fail "no readable SPEF $spef"
 }
 
-# Check the header first, because read_db aborts the session on a file that is not a database
-set handle [open $database rb]
-set header [read $handle 8]
-close $handle
-if {$header ne "EHTABDAN"} {
-    fail "$database is not an OpenDB database"
-}
-
 # Load one corner
-puts "clock tree: reading $corner views and $database"
-if {[catch {
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
-    }
-    read_liberty $macro_lib
-    read_db $database
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-    if {$spef ne ""} {
-        puts "clock tree: reading $spef"
-        read_spef $spef
-        set parasitics "extracted ([file tail $spef])"
-    } else {
-        estimate_parasitics -placement
-        set parasitics "placement estimate"
-    }
-} message]} {
+if {[catch {set parasitics [load_corner "clock tree" $corner $database $spef]} message]} {
     fail "could not load the design: $message"
 }
 set block [ord::get_db_block]
@@ -115,24 +90,6 @@ proc worst_slew {iterm} {
         fail "no slew at [get_full_name $pin]"
     }
     expr {max($rise, $fall)}
-}
-
-proc cell_kind {inst} {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        return macro
-    }
-    if {[string match ICG* $name]} {
-        return gate
-    }
-    if {[regexp {^(BUF|HB)} $name]} {
-        return buffer
-    }
-    if {[regexp {^(INV|CKINV)} $name]} {
-        return inverter
-    }
-    return other
 }
 
 proc input_of {inst} {
@@ -614,6 +571,87 @@ if {$iterm eq ""} {
 }
 puts ""
 puts [format "worst clock-pin slew at %s: %.1f ps at %s (%s)" $corner $slew [string map {\\ {}} [name_of $iterm]] $clock]
+
+# Write select copies.
+# A copy behind a clock gate misses the edge at which init starts, so each bank's copy of bank_write_init must be
+# a free register on the net that feeds its macro's clock gate.
+set copies [dict create]
+dict for {iterm pin} $register_pins {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[regexp {^u_sequencer\.bank_write_init\[([0-9]+)\](\$.*)?$} $name -> bit]} {
+        dict lappend copies $bit $iterm
+    }
+}
+puts ""
+puts "core_clk write select copies and their banks' SRAM clock pins"
+puts ""
+puts [format "| %-8s | %-44s | %7s | %7s | %7s | %7s |" Bank Register Copy Macro Lead Hold]
+puts [rule {8 44 7 7 7 7}]
+set problems {}
+
+# Return the worst hold slack in ps from a register's clock pin to an instance's inputs
+suppress_message STA 1010
+proc worst_hold {clock_pin inst} {
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set paths [find_timing_paths -from $clock_pin -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        fail "no hold path from [get_full_name $clock_pin] to [$inst getName]"
+    }
+    tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+foreach bank {u_bank00 u_bank01 u_bank10 u_bank11} bit {0 1 2 3} {
+    set macro_pins [lmap sink [dict get $sinks core_clk] {
+        lassign $sink iterm kind
+        set inst [$iterm getInst]
+        expr {$kind eq "macro" && [[$inst getMaster] getName] eq $macro_master
+              && [string match "$bank.*" [string map {\\ {}} [$inst getName]]] ? $iterm : [continue]}
+    }]
+    if {[llength $macro_pins] != 1} {
+        fail "$bank has [llength $macro_pins] $macro_master clock pins on core_clk, not one"
+    }
+    set macro_pin [lindex $macro_pins 0]
+    set gate [gate_above $macro_pin]
+    if {$gate eq ""} {
+        fail "[name_of $macro_pin] has no clock gate above it"
+    }
+    set gate_net [[input_of $gate] getNet]
+    set macro_arrival [arrival $macro_pin rise]
+
+    set copy_name "u_sequencer.bank_write_init\[$bit\]"
+    set found [expr {[dict exists $copies $bit] ? [dict get $copies $bit] : {}}]
+    if {[llength $found] != 1} {
+        if {[llength $found]} {
+            lappend problems "$bank's copy $copy_name is duplicated in [llength $found] registers"
+            set state duplicated
+        } else {
+            lappend problems "$bank's copy $copy_name is missing"
+            set state missing
+        }
+        puts [format "| %-8s | %-44s | %7s | %7.1f | %7s | %7s |" $bank "$copy_name $state" - $macro_arrival - -]
+        continue
+    }
+    set copy [lindex $found 0]
+    set copy_arrival [arrival $copy rise]
+    set hold [worst_hold [timing_pin $copy] [$macro_pin getInst]]
+    puts [format "| %-8s | %-44s | %7.1f | %7.1f | %7.1f | %7.1f |" $bank [string map {\\ {}} [[$copy getInst] getName]] \
+              $copy_arrival $macro_arrival [expr {$macro_arrival - $copy_arrival}] $hold]
+    set copy_gate [gate_above $copy]
+    if {$copy_gate ne ""} {
+        lappend problems "$bank's copy $copy_name is behind clock gate [gate_label $copy_gate]"
+    } elseif {[$copy getNet] ne $gate_net} {
+        lappend problems "$bank's copy $copy_name is clocked from net [string map {\\ {}} [[$copy getNet] getName]],\
+                          not from [string map {\\ {}} [$gate_net getName]], which feeds [gate_label $gate]"
+    }
+}
+puts "Arrivals in ps at the copy's clock pin and at the macro's. Lead is the macro's arrival less the copy's."
+puts "Hold is the worst hold slack in ps from the copy to the macro's inputs at this corner."
+if {[llength $problems]} {
+    foreach problem $problems {
+        puts "write select: $problem"
+    }
+    fail "write select copy missing or misplaced in [llength $problems] of 4 banks (listed above)"
+}
+puts "write select: every copy is a free register on the net that feeds its bank's macro clock gate"
 
 if {$hold_pairs == 0} {
     puts ""

@@ -2,30 +2,18 @@
 
 source flow/settings.tcl
 source flow/port_registers.tcl
+source scripts/corner_session.tcl
 set corner $::env(CORNER)
 set database $::env(DATABASE)
-if {![file readable $database]} {
-    puts "FAIL port skew: no readable database $database"
+set problem [database_problem $database]
+if {$problem ne ""} {
+    puts "FAIL port skew: $problem"
     exit 1
 }
 
-# Load one corner, with the extracted parasitics when a SPEF is given
-foreach lib [corner_libs $corner] {
-    read_liberty $lib
-}
-read_liberty $macro_lib
-read_db $database
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set parasitics "extracted ([file tail $::env(SPEF)])"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-}
+# Load one corner
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set parasitics [load_corner "port skew" $corner $database $spef]
 
 # Collect each port register's arrival under its clock
 set arrivals [dict create]

@@ -192,11 +192,31 @@ for clock, kind, level, point, root in sorted(tree_cells, key=lambda cell: cell[
     else:
         mark(point, 3, level_colour(level))
 
-# Draw the legend of levels in the notch, one numbered swatch a level
+# Capital letters for the legend, drawn as layout_image draws its digits
+LETTERS = {
+    "A": ["010", "101", "111", "101", "101"], "B": ["110", "101", "110", "101", "110"],
+    "C": ["011", "100", "100", "100", "011"], "E": ["111", "100", "110", "100", "111"],
+    "F": ["111", "100", "110", "100", "100"], "G": ["011", "100", "101", "101", "011"],
+    "K": ["101", "110", "100", "110", "101"], "L": ["100", "100", "100", "100", "111"],
+    "O": ["010", "101", "101", "101", "010"], "R": ["110", "101", "110", "101", "101"],
+    "T": ["111", "010", "010", "010", "010"], "U": ["101", "101", "101", "101", "111"],
+}
+
+
 def label(text, x, y, scale=3):
-    draw_label(fill, text, x, y, scale)
+    for glyph in text:
+        if glyph in LETTERS:
+            for row_index, bits in enumerate(LETTERS[glyph]):
+                for column_index, bit in enumerate(bits):
+                    if bit == "1":
+                        fill(x + column_index * scale, y + row_index * scale,
+                             x + (column_index + 1) * scale, y + (row_index + 1) * scale, (0, 0, 0))
+        elif glyph != " ":
+            draw_label(fill, glyph, x, y, scale)
+        x += 4 * scale
 
 
+# Draw the legend in the notch: one numbered swatch a level, then the root buffer and clock gate markers
 notch = [blockage.getBBox() for blockage in block.getBlockages()]
 if notch:
     box = max(notch, key=lambda found: (found.xMax() - found.xMin()) * (found.yMax() - found.yMin()))
@@ -207,8 +227,10 @@ if notch:
         label(str(level), x + 2, top + 50)
     mark_x = left + 20
     fill(mark_x, top + 90, mark_x + 15, top + 105, (0, 0, 0))
-    fill(mark_x + 34, top + 90, mark_x + 47, top + 103, GATE_COLOUR)
-    fill(mark_x + 37, top + 93, mark_x + 44, top + 100, (255, 255, 255))
+    label("ROOT BUFFER", mark_x + 30, top + 90)
+    fill(mark_x + 1, top + 121, mark_x + 14, top + 134, GATE_COLOUR)
+    fill(mark_x + 4, top + 124, mark_x + 11, top + 131, (255, 255, 255))
+    label("CLOCK GATE", mark_x + 30, top + 120)
 
 
 # Write the PNG
