@@ -147,7 +147,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/check_gds.py
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
 # Each run writes its figures to runs/signoff.csv, one after the other.
 SIGNOFF_OUT := build/signoff/illimani_dpd
-SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers clock-tree hold-pairs tree-picture clock-power timing-agreement timing-agreement-vt
+SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congestion-map worst-paths port-skew hold-buffers clock-tree hold-pairs tree-picture clock-power timing-agreement timing-agreement-vt route-correlation
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow

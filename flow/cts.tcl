@@ -783,6 +783,44 @@ foreach round {1 2} {
     detailed_placement
 }
 
+# Clock each bank's write-select copy from the net that feeds its table's clock gate.
+# The copy must stay ahead of the gate: CMD_INIT raises the bank's enable and its write select at the same edge,
+# and a copy behind the gate would miss that edge. It then launches one gate delay before the table captures.
+set copies [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_sequencer\.bank_write_init\\?\[([0-3])\\?\]} [$inst getName] -> bit]} {
+        dict set copies $bit $inst
+    }
+}
+if {[dict size $copies] != 4} {
+    error "found [dict size $copies] write-select copies, expected 4"
+}
+dict for {bit copy} $copies {
+    set bank [lindex {u_bank00 u_bank01 u_bank10 u_bank11} $bit]
+    set table [lmap inst [dict keys $macro_gates] {expr {[string match $bank.* [$inst getName]] ? $inst : [continue]}}]
+    if {[llength $table] != 1} {
+        error "found [llength $table] table macros in $bank"
+    }
+    set gate [dict get $macro_gates [lindex $table 0]]
+    set source [[$gate findITerm CLK] getNet]
+    set input [$copy findITerm CLK]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $source
+    remove_unloaded $old
+
+    # Move the copy beside the gate, where the write-data muxes sit along the macro's pin edge.
+    # Placed by its loads and its scan neighbours, copies ended up to 95 um from the tree net's driver.
+    lassign [$gate getLocation] x y
+    $copy setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+    puts [format "cts: %s fed from %s and placed beside %s" [$copy getName] [$source getName] [$gate getName]]
+}
+detailed_placement
+dict for {bit copy} $copies {
+    set input [$copy findITerm CLK]
+    puts [format "cts: %s %.1f um from its clock driver" [$copy getName] [driver_distance [$input getNet] $input]]
+}
+
 estimate_parasitics -placement
 set arrivals [dict create]
 foreach {pin interface} [port_registers] {

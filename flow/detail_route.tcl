@@ -40,3 +40,9 @@ report_design_area
 
 write_db $out/detail_route.odb
 puts "detailed route written"
+
+# Extract in this session, after the database is written, since extraction drops the router's patches in memory
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/detail_route.spef
+puts "detailed route extracted"

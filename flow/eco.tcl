@@ -1,4 +1,9 @@
 # Illimani-DPD repair on the routed database
+#
+# A small ECO: the stage times the routed wires from the SPEF that the detailed-route stage wrote in its own session,
+# changes only the cells that the routed timing needs, and clears and routes only their nets among the wires that stay.
+# extract_parasitics would drop the router's patches from the database in memory, and routing the changed nets among
+# old wires without clearing them left over a million markers in an earlier trial.
 
 source flow/settings.tcl
 set out $::env(BUILD_DIR)
@@ -8,34 +13,23 @@ read_db $out/detail_route.odb
 source flow/scenes.tcl
 set block [ord::get_db_block]
 source flow/routed_repair.tcl
-
-# Extract the routed wires and time both corners on them
-define_process_corner -ext_model_index 0 X
-proc extract_and_read {spef} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/detail_route.spef
 }
-
-extract_and_read $out/eco_routed.spef
 
 # Read the constraints on the extracted wires, so that the port budgets count from each corner's mean
 set ::clock_tree_built 1
 source flow/scenes.tcl
 report_slack eco "routed"
 
-# Leave a clean routed database as it is
-set clean [expr {[sta::worst_slack -max -scene ss] >= 0 && [sta::worst_slack -min -scene ss] >= 3
+# Leave a clean routed database as it is, dated now so that make takes it as built
+set setup_target [expr {$closed_setup_aim + $reroute_move}]
+set clean [expr {[sta::worst_slack -max -scene ss] >= $setup_target && [sta::worst_slack -min -scene ss] >= 3
                  && [sta::worst_slack -min -scene ff] >= 3 && [sta::max_slew_violation_count] == 0
                  && [sta::max_capacitance_violation_count] == 0}]
-# extract_parasitics drops the router's patches from the database in memory, so the routed database is copied as it is,
-# dated now so that make takes it as built
 if {$clean} {
     puts "eco: nothing to repair"
-    file copy -force $out/eco_routed.spef $out/eco.spef
+    file copy -force $out/detail_route.spef $out/eco.spef
     file copy -force $out/detail_route.odb $out/eco.odb
     file mtime $out/eco.odb [clock seconds]
     file mtime $out/eco.spef [clock seconds]
@@ -43,20 +37,23 @@ if {$clean} {
     exit
 }
 
-# Note where every cell stands, so that only new and changed cells move
+# Note where every cell stands, and the pins of every routed signal net
 set before [cell_places $block]
-
-# Take the fill out, so the repairs find room
+set pins_before [signal_net_pins $block]
 remove_fillers
 global_route -start_incremental
 
-# Clock an SRAM later where its inputs miss setup on the routed wires, through delay buffers ahead of its clock gate,
-# as far as the paths from its outputs allow. On route-8 the write data that bank_write_init selects in every bank had
-# 10 ps of setup at global route and missed by 62 ps at bank00 on the routed wires.
-# Hold repair below takes what the later clock costs at the macro's inputs.
+# Repair slew and capacitance, then setup at SS to the closed aim plus the largest delay move of a rerouted net,
+# then hold at both corners with a margin for the new buffers' own wires
+puts [format "eco: setup margin %.1f ps, the closed aim of %.1f ps and %.1f ps for the new wires" \
+          $setup_target $closed_setup_aim $reroute_move]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_target -repair_tns 100 -max_utilization 75
+
+# As a last resort, clock an SRAM later where its inputs still miss setup, through delay buffers ahead of its clock gate,
+# as far as the paths from its outputs allow
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_estimate 18.0
-set sram_setup_target 10.0
 proc worst_sram_slack {inst direction} {
     if {$direction eq "in"} {
         set paths [find_timing_paths -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
@@ -76,11 +73,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set inputs [worst_sram_slack $inst in]
-    if {$inputs >= $sram_setup_target} {
+    if {$inputs >= 0} {
         continue
     }
     set outputs [worst_sram_slack $inst out]
-    set shift [expr {min($sram_setup_target - $inputs, $outputs - $sram_setup_target)}]
+    set shift [expr {min($setup_target - $inputs, $outputs - $setup_target)}]
     set count [expr {int(ceil($shift / $delay_estimate))}]
     set gate ""
     foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
@@ -106,39 +103,23 @@ foreach inst [$block getInsts] {
         $delay setPlacementStatus PLACED
         incr delay_index
     }
-    puts [format "eco: %s inputs at %.1f ps and outputs at %.1f ps of setup at SS, %d delay buffers ahead of %s" \
+    puts [format "eco: last resort, %s inputs at %.1f ps and outputs at %.1f ps of setup at SS, %d delay buffers ahead of %s" \
               [$inst getName] $inputs $outputs $count [$gate getName]]
 }
-
-# Repair slew and capacitance, then setup at SS, then hold at both corners.
-# The slew margin is wide because the new route moves wires again: with 5% on route-2, 12 of 29 pins were still over.
-# The hold margin covers the difference between this extraction and sign-off's.
-repair_design -slew_margin 20 -cap_margin 10
-# The setup margin covers the change from this route to the new one: 13 export endpoints were 2.9 ps short after route-4's repair.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 12 -max_utilization 75
+puts "eco: $delay_index SRAM clock delay buffers"
+repair_timing -hold -hold_margin 8 -max_utilization 75
 
 # Legalize the new and resized cells around the others, held in place
 legalize_changed $block $before
 
-# Clear every signal wire and route the whole block again on the updated guides.
-# Routing the changed nets alone among the old wires left over a million markers after the router's first pass.
-set changed 0
-foreach inst [$block getInsts] {
-    if {[cell_changed $before $inst]} {
-        incr changed
-    }
-}
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
+# Clear the wires of every net on a new, resized or moved cell, and of every net whose pins changed
+lassign [clear_changed_nets $block $before $pins_before] changed cleared
 puts "eco: $changed cells new or changed, wires of $cleared nets cleared"
+if {$changed > $eco_cell_limit} {
+    error "eco: $changed cells changed, more than the $eco_cell_limit that a routed repair may change"
+}
 
-# Fill again, then route
+# Fill again, then route the cleared nets among the others
 filler_placement [fill_cells]
 global_route -end_incremental -resistance_aware
 set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
@@ -152,17 +133,28 @@ puts "eco: [route_violations $drc_report] violations left"
 if {![design_is_routed -verbose]} {
     error "nets are left unrouted"
 }
-
 connect_supplies
 
-# Write the database before extraction, which drops the router's patches (Min_Area fills):
-# written after it, route-4's database read about 27,000 router markers at sign-off where the router had left none
+# Write before extraction, which drops the router's patches
 write_db $out/eco.odb
 puts "eco written"
 
-# Report on the new wires
-extract_and_read $out/eco.spef
+# Extract again, since the router can move neighbouring wires, and time every endpoint
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/eco.spef
+}
 report_slack eco "repaired"
+foreach corner {ss ff} {
+    set failing {}
+    foreach check {max min} {
+        lappend failing [llength [find_timing_paths -path_delay $check -scenes $corner -slack_max 0 \
+                                      -group_path_count 100000 -endpoint_path_count 1]]
+    }
+    puts "eco: $corner endpoints failing setup and hold, [join $failing { and }]"
+}
 report_design_area
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold.txt

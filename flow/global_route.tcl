@@ -45,9 +45,10 @@ detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair_design.rpt
 
 # Repair setup at SS, then hold at both corners, then the slew of the hold buffers' wires.
-# A margin of 10 ps left 20 scan-input paths up to 8.9 ps short at FF with extracted parasitics,
-# and 29 pins over the slew limit at SS, most of them at hold buffers (runs/signoff-1.rst).
-set hold_margin 18
+# The hold margin is that of the routed repair stages, which repair hold again on the extracted wires.
+# At 18 ps route-9's trial inserted 3,075 hold buffers here, where route-8's repair had stopped after 69 (RSZ-0064)
+# and still signed off with +7.9 ps of hold at FF (runs/margin-1.rst).
+set hold_margin 8
 estimate_parasitics -global_routing
 # A setup margin of 10 ps: route-4 lost 1.8 ps from global route to the extracted route, and its repair on the routed database stopped 2.9 ps short
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70

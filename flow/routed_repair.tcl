@@ -73,3 +73,53 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
 }
+
+# Return the instance and pin names on a net
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+# Return the pins of every signal net
+proc signal_net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return $pins
+}
+
+# Clear the wires of every net on a new, resized or moved cell, and of every net whose pins changed.
+# Return the number of changed cells and of cleared nets.
+proc clear_changed_nets {block places pins_before} {
+    set changed_nets [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ni {POWER GROUND}
+            && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+            dict set changed_nets $name $net
+        }
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![cell_changed $places $inst]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    set cleared 0
+    dict for {name net} $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return [list $changed $cleared]
+}

@@ -40,15 +40,7 @@ if {[sta::worst_slack -min -scene ss] >= $hold_target && [sta::worst_slack -min 
 
 # Note where every cell stands, and the pins of every routed signal net
 set before [cell_places $block]
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+set pins_before [signal_net_pins $block]
 remove_fillers
 global_route -start_incremental
 
@@ -62,36 +54,9 @@ repair_timing -hold -hold_margin 8 -max_utilization 75
 legalize_changed $block $before
 
 # Clear the wires of every net on a new, resized or moved cell, and of every net whose pins changed
-set changed_nets [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ni {POWER GROUND}
-        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-        dict set changed_nets $name $net
-    }
-}
-set changed 0
-foreach inst [$block getInsts] {
-    if {![cell_changed $before $inst]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-set cleared 0
-dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
+lassign [clear_changed_nets $block $before $pins_before] changed cleared
 puts "touchup: $changed cells new or changed, wires of $cleared nets cleared"
-if {$changed > 200} {
+if {$changed > $eco_cell_limit} {
     error "touchup: $changed cells changed, more than this stage is meant for"
 }
 
