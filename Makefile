@@ -28,14 +28,14 @@ synth_inputs := $(RTL_FILES) flow/synth.tcl $(SETTINGS)
 floorplan_inputs := $(FLOW)/synth.v flow/floorplan.tcl $(SETTINGS)
 pdn_inputs := $(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs := $(FLOW)/pdn.odb flow/scan.tcl $(SETTINGS)
-global_place_inputs := $(FLOW)/scan.odb flow/global_place.tcl flow/timing.tcl $(SETTINGS) constraints/func.sdc
-place_inputs := $(FLOW)/global_place.odb flow/place.tcl flow/timing.tcl $(SETTINGS) constraints/func.sdc
-cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
-global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
+global_place_inputs := $(FLOW)/scan.odb flow/global_place.tcl flow/timing.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
+place_inputs := $(FLOW)/global_place.odb flow/place.tcl flow/timing.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
+cts_inputs := $(FLOW)/place.odb flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl flow/scenes.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
+global_route_inputs := $(FLOW)/cts.odb flow/global_route.tcl flow/scenes.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
 fill_inputs := $(FLOW)/global_route.odb flow/fill.tcl $(SETTINGS)
 detail_route_inputs := $(FLOW)/fill.odb flow/detail_route.tcl $(SETTINGS)
-eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
-touchup_inputs := $(FLOW)/eco.odb flow/touchup.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
+eco_inputs := $(FLOW)/detail_route.odb flow/eco.tcl flow/scenes.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
+touchup_inputs := $(FLOW)/eco.odb flow/touchup.tcl flow/scenes.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
 final_inputs := $(FLOW)/touchup.odb flow/final.tcl $(SETTINGS)
 
 .PHONY: $(STAGES) gds views signoff ci-place ci-checks check-floorplan congestion-map worst-paths report-units clean-flow FORCE

@@ -5,7 +5,7 @@
 # The touch-up stage writes the parasitics beside its database
 $(FLOW)/touchup.spef: $(FLOW)/touchup.odb
 
-vt_inputs := $(FLOW)/final.odb $(FLOW)/touchup.spef flow/vt.tcl flow/scenes.tcl $(SETTINGS) constraints/func.sdc
+vt_inputs := $(FLOW)/final.odb $(FLOW)/touchup.spef flow/vt.tcl flow/scenes.tcl flow/wire_rc.tcl $(SETTINGS) constraints/func.sdc
 NOTE_LINES := $(NOTE_LINES)|^vt:
 
 vt: $(FLOW)/vt.gds

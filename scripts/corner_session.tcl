@@ -25,8 +25,7 @@ proc load_corner {progress corner database spef} {
     }
     read_liberty $macro_lib
     read_db $database
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    source flow/wire_rc.tcl
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
     if {$spef eq ""} {

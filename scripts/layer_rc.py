@@ -32,18 +32,24 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_table(path):
-    try:
-        return parse_table(path)
-    except UnicodeDecodeError:
-        fail(f"{path} is not a text file")
-
-
-def parse_table(path):
+def read_text(path, parse):
+    """Open a text file and parse it, failing on a file that cannot be read or is not text."""
     try:
         handle = open(path)
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+    try:
+        with handle:
+            return parse(path, handle)
+    except UnicodeDecodeError:
+        fail(f"{path} is not a text file")
+
+
+def read_table(path):
+    return read_text(path, parse_table)
+
+
+def parse_table(path, handle):
     nets = {}
     units = None
     ended = False
@@ -85,17 +91,10 @@ def parse_table(path):
 
 
 def read_spef(path):
-    try:
-        return parse_spef(path)
-    except UnicodeDecodeError:
-        fail(f"{path} is not a text file")
+    return read_text(path, parse_spef)
 
 
-def parse_spef(path):
-    try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+def parse_spef(path, handle):
     names = {}
     nets = {}
     units = {}
@@ -311,12 +310,12 @@ def main():
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--rc", action="append",
                         help="Tcl file with the flow's set_layer_rc and set_wire_rc lines, read in order "
-                             "(default: the platform's setRC.tcl, then flow/scenes.tcl)")
+                             "(default: the platform's setRC.tcl, then flow/wire_rc.tcl)")
     arguments = parser.parse_args()
     if not arguments.spef:
         fail("no SPEF given, as an argument or in SPEF")
     rc_files = arguments.rc or [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                             "platforms/asap7/setRC.tcl"), "flow/scenes.tcl"]
+                                             "platforms/asap7/setRC.tcl"), "flow/wire_rc.tcl"]
 
     # Read the inputs
     progress(f"reading {arguments.table}")

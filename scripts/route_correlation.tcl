@@ -59,10 +59,7 @@ if {$block eq "NULL"} {
     fail "$database holds no block"
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-set_wire_rc -clock -layer M5
+source flow/wire_rc.tcl
 puts "route correlation: design read at [elapsed]"
 
 # Estimate or extract the parasitics.
