@@ -31,6 +31,29 @@ foreach port [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     $net setDoNotTouch 1
 }
+
+# Buffer each scan input too. The stitching connected it straight to its chain's first flip-flop, and buffer_ports ran
+# before that, so a scan input had a buffer only where hold repair put one; route-9 left scan_in[8] without one.
+# The net from the port to the buffer is kept out of repair, as above.
+foreach port [$block getBTerms] {
+    if {![string match {scan_in*} [$port getName]]} {
+        continue
+    }
+    set index [regsub -all {[^0-9]} [$port getName] {}]
+    set chain_net [$port getNet]
+    set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$index]
+    set net [odb::dbNet_create $block scan_in_net_$index]
+    $port disconnect
+    $port connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $chain_net
+    set box [$port getBBox]
+    set x [expr {max([$core_box xMin], min([$box xMin], [$core_box xMax] - [$port_buffer getWidth]))}]
+    set y [expr {max([$core_box yMin], min([$box yMin], [$core_box yMax] - [$port_buffer getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
