@@ -34,15 +34,17 @@ foreach port [$block getBTerms] {
 
 # Buffer each scan input too. The stitching connected it straight to its chain's first flip-flop, and buffer_ports ran
 # before that, so a scan input had a buffer only where hold repair put one; route-9 left scan_in[8] without one.
-# The net from the port to the buffer is kept out of repair, as above.
+# The chain's net takes the name scan_in_net_<k>, and the port a new net of its own name, since a netlist names a port's
+# net after the port. The net from the port to the buffer is kept out of repair, as above.
 foreach port [$block getBTerms] {
     if {![string match {scan_in*} [$port getName]]} {
         continue
     }
     set index [regsub -all {[^0-9]} [$port getName] {}]
     set chain_net [$port getNet]
+    $chain_net rename scan_in_net_$index
     set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$index]
-    set net [odb::dbNet_create $block scan_in_net_$index]
+    set net [odb::dbNet_create $block [$port getName]]
     $port disconnect
     $port connect $net
     [$buffer findITerm A] connect $net
