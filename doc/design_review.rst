@@ -1,7 +1,7 @@
 Illimani-DPD design review
 ==========================
 
-The plan was checked against the requirements in two independent readings, made apart from the writing of the plan, each of which worked concrete cases through it. Findings R1 to R10 come from the first reading and S1 to S4 from the second. R11 to R16 come from a later reading of the plan's power recovery for release 1.2. Each row gives the failing case, its severity, the change made and the testbench run or flow run that covers it. Run names are those of the testbench (``+test=NAME``) and of the run records in runs/.
+The plan was checked against the requirements in two independent readings, made apart from the writing of the plan, each of which worked concrete cases through it. Findings R1 to R10 come from the first reading and S1 to S4 from the second. R11 to R16 come from a later reading of the plan's power recovery for release 1.2, and R17 to R21 from a reading of its routed setup margin for release 1.3. Each row gives the failing case, its severity, the change made and the testbench run or flow run that covers it. Run names are those of the testbench (``+test=NAME``) and of the run records in runs/.
 
 First reading
 -------------
@@ -143,3 +143,44 @@ The plan's power recovery for release 1.2 was read against release 1.1's reports
      - minor
      - The report accepts a gate whose only loads are SRAM clock pins and lists its arrival with the SRAMs. It still fails on a gate with an open output.
      - ``make clock-tree`` on route-8 (passes), and on a copy of route-8's clock-stage database with cap0's gate output disconnected (fails: "output of u_capture.u_cap0.u_clock_gate.u_icg (ICGx8DC_ASAP7_75t_L) on core_clk is unconnected")
+
+Release 1.3 reading
+-------------------
+
+The plan's routed setup margin for release 1.3 was read against release 1.2's records before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R17
+     - The repair stage extracts the routed database in its own session, which drops the router's patches, and routing only the changed nets among the old wires left over a million markers. The touch-up stage's method works but stops above 200 changed cells, below the planned 300.
+     - serious
+     - The detailed-route stage writes its extraction in its own session. The repair stage reads it, clears and routes only the nets of the cells that it changed, stops above 200 changed cells, and extracts and times every endpoint again.
+     - The trial on route-8's routed database (85 cells, 138 nets, no marker left, 21 minutes, runs/margin-1.rst), and the repair stage of route-9, route-10 and route-12: 65, 57 and 57 cells changed, 98, 83 and 83 nets routed again, no router marker left, no SRAM clock delay, 17 to 18 minutes (runs/margin-1.rst); 0 router and judged deck markers in signoff-10
+   * - R18
+     - An endpoint at global route's +10 ps margin that moves by the planned 25 ps misses setup on the routed wires, against the aim that the routed database meets setup before repair.
+     - serious
+     - The aim for the largest loss from global route to routed is 10 ps, inside global route's margin. The repair stage's margin is the closed aim plus the largest net move measured outside the trees that now have copies (8.5 + 7.6 ps).
+     - ``make route-correlation`` on route-9, route-10 and route-12 (runs/route-9-correlation.txt, runs/route-10-correlation.txt, runs/route-12-correlation.txt): the largest loss is 29.5, 21.7 and 21.7 ps, so the 10 ps aim is missed (README, Release 1.3), and the repair log, which repaired to +16.6 ps on route-12
+   * - R19
+     - A copy of the write select behind the bank's table gate misses CMD_INIT's first edge, and one behind the word or delta gate never loads during init.
+     - serious
+     - Each copy is a free register with the reset and input of ``bank_write_init``. The clock stage feeds it from the net that feeds its bank's table gate, which the clock-tree report checks, and the report gives the hold slack from the copy to its macro.
+     - The locked testbench's init checks and an RTL assertion that the four copies agree, ``make clock-tree`` (runs/route-12-clock-tree.txt: each copy 18.4 to 19.9 ps ahead of its macro at FF, with 42.5 to 52.9 ps of hold slack to the macro's inputs), and gatesim on the final netlists (signoff-10, 24 of 24)
+   * - R20
+     - The 72 ps was +10.4 ps at global route on one endpoint against -62.0 ps routed on bank00, whose own global-route slack was not recorded, and two sessions on one database chose different reference registers for the port budgets.
+     - minor
+     - ``make route-correlation`` times every endpoint within 50 ps of the worst at either stage, in two sessions on the same reference registers, and splits each move into launch clock, capture clock and data.
+     - runs/route-8-correlation.txt (bank00 +16.55 ps at global route, -62.03 ps routed; global route alone would have picked another core reference register and read +7.9 ps), runs/margin-1.rst
+   * - R21
+     - The aims table named 73.0 mW, the sign-off goal set from release 1.2, as release 1.2's power aim, and left out the Vt recovery's goals of 72.0 mW and 1.07 mW of leakage.
+     - minor
+     - The aims table holds all three sign-off goals.
+     - sign-off's goals check on both configurations (signoff-10: 72.68 mW closed, 71.73 mW and 1.061 mW of leakage after the recovery)
+

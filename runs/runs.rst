@@ -296,3 +296,83 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0 router, 0 judged deck markers
      - 10,758
      - signoff-7.rst, power-1.rst
+   * - route-9
+     - f22ea99
+     - select copies, write-select copies beside their table gates, global-route hold margin 8 ps, repair as a small ECO (65 cells); routed before repair +1.3 ps
+     - +15.7
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,541
+     - margin-1.rst
+   * - signoff-8
+     - route-9, clean clone at f22ea99
+     - sign-off of both configurations: SIGNOFF FAIL, scan_in[8] without a port buffer (electrical), and release 1.2's views (rebuilt, Vt)
+     - +15.7 / +15.0
+     - 0
+     - +5.7 / +7.9 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,541
+     - margin-1.rst, signoff-8.rst
+   * - route-10
+     - bf23253
+     - layer capacitance fitted on M2, M3, M4 and M7, scan input buffers; routed before repair -7.2 ps, repair 57 cells
+     - +16.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,534
+     - margin-1.rst
+   * - signoff-9
+     - route-10, clean clone at bf23253
+     - sign-off of both configurations: SIGNOFF FAIL, scan inputs' nets misnamed behind their buffers (structure), and release 1.2's views (rebuilt, Vt)
+     - +16.6 / +15.1
+     - 0
+     - +7.9 / +8.2 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,534
+     - margin-1.rst, signoff-8.rst
+   * - route-11
+     - 61a1932
+     - route-10's flow with its views committed; stopped in the clock stage when signoff-9's structure fault was found
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-8.rst
+   * - route-12
+     - 5d867fd
+     - route-10's flow with the scan inputs' nets named for their ports and route-10's views committed; routed before repair -7.2 ps, repair 57 cells, no SRAM clock delay
+     - +16.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,534
+     - margin-1.rst, signoff-8.rst
+   * - signoff-10
+     - route-12, clean clone at 5d867fd
+     - sign-off of the closed block and of its Vt recovery, with --record: SIGNOFF PASS both; release runs pass
+     - +16.6 / +15.1
+     - 0
+     - +7.9 / +8.2 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,534
+     - signoff-8.rst
+   * - margin-1
+     - route-8 to route-12
+     - routed setup margin at its causes: route correlation, layer RC fit, select copies, small repair, fitted capacitance
+     -
+     -
+     -
+     -
+     -
+     -
+     - margin-1.rst

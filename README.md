@@ -3,6 +3,53 @@ Illimani-DPD
 
 Illimani-DPD is the dual-band two-dimensional lookup-table predistortion adapter of a radio-unit transmitter chip. It captures 1,024 aligned pairs of transmitted samples and PA feedback for two bands, trains one 16 x 16 table of complex gains per band and memory tap by per-cell LMS with indirect learning, and exports the trained tables to the forward predistorter that sits in the block's notch. It is one flat ASAP7 block, `illimani_dpd`, with a 904 ps core clock (1.10592 GHz), a 400 MHz AHB-Lite fabric clock and eight `fakeram_256x128` macros. The chip holds four copies.
 
+Release 1.3
+-----------
+
+Release 1.3 recovers the routed setup margin at its causes, with the function, clocks, outline, floorplan and limits of release 1.2. Its record is one `make signoff` from a fresh clone at commit 5d867fd with an empty build folder at the default 12 threads (flow run route-12, sign-off run signoff-10, runs/signoff-8.rst). It ran every stage, `signoff run --record` on both configurations and every own check:
+
+    SIGNOFF PASS illimani_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS illimani_dpd_vt: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Release 1.3 is commit 5d867fd; to rebuild it, check out 5d867fd in a clean clone and run `make signoff` with an empty build folder at the default 12 threads. Its records follow in later commits, which change no flow input. Two earlier builds of release 1.3 failed sign-off on faults of the flow, which are fixed: route-9 (f22ea99) left scan_in[8] without a port buffer, and route-10 (bf23253) misnamed the scan inputs' nets behind their new buffers. Their routed margins are recorded in runs/margin-1.rst. The committed Liberty views come from route-10's build, whose flow is that of 5d867fd but for the net names, and route-12 rebuilt them byte for byte.
+
+Release 1.2's routed database had missed setup at SS by 62.0 ps, where global route had estimated +10.4 ps. `make route-correlation` traced that loss on release 1.2's own databases (runs/route-8-correlation.txt, runs/margin-1.rst). Three select registers each drove more than a hundred loads through a buffer tree, and those trees' routed wires came out up to 80 ps slower than their estimate, through the vias along their load paths. A fit of wire resistance and capacitance to the extraction (`make layer-rc`) showed that the estimate's layer resistances were not the cause of the trees' loss; its M7 capacitance, 20% below the extraction, came to the fore once the trees were gone (route-9). Five changes make the release:
+
+- **Select copies (RTL).** `bank_write_init` now has one copy for each bank, the update's operand select one for each of its six units, and the lane's band select one for each part of its tap sum. Synthesis keeps them apart and counts them, and assertions in the RTL compare each copy with the register that it replaces. The write-select copies are free registers with the reset and input of the single register. The clock stage feeds each from the net that feeds its bank's table gate and places it beside that gate, and `make clock-tree` lists each copy's arrival and hold slack beside its macro's.
+- **Repair as a small ECO.** The detailed-route stage writes its extraction in its own session. The repair stage reads it, repairs to the closed aim of 8.5 ps plus the largest net move that the correlation measured outside the three trees (7.6 ps), clears and routes only the nets of the cells that it changed, stops above 200 changed cells, and extracts and times every endpoint again. Delaying an SRAM's clock is a last resort that its log names.
+- **Hold at global route.** Global route repairs hold to the routed stages' 8 ps. At 18 ps a trial inserted 3,075 hold buffers there.
+- **Layer capacitance from the extraction.** With the trees gone, the largest moves were on long M6 and M7 nets, and `make layer-rc` found the estimate's M7 capacitance 20% below the extraction on route-9. The layout stages' estimate now takes the fitted capacitance of M2, M3, M4 and M7 (flow/wire_rc.tcl), and keeps the platform's resistances, which make up for the vias that it does not count.
+- **Scan input buffers.** The placement stage buffers each scan input as it buffers each scan output. Route-9's sign-off found scan_in[8] without a buffer, because the chains are stitched after the ports are buffered and only hold repair had buffered the other scan inputs.
+
+| Figure | Release 1.2 (signoff-7, route-8) | Release 1.3 (signoff-10, route-12) | Aim |
+|---|---|---|---|
+| Setup WNS at SS, closed / Vt | +2.9 / +4.3 ps | +16.6 / +15.1 ps | at least +8.5 ps each: met |
+| Setup WNS at SS, routed database before repair | -62.0 ps | -7.2 ps (+1.3 ps on route-9) | not negative: **missed** |
+| Largest setup loss from global route to routed, endpoints within 50 ps of the worst | not measured then; 94.5 ps by `make route-correlation` on route-8 | 21.7 ps (29.5 ps on route-9) | at most 10 ps: **missed** |
+| SRAM clock delay buffers inserted by repair | 6 | 0 | 0: met |
+| Cells changed by repair | 1,375 | 57 | at most 200: met |
+| Hold buffers over all stages (tree + global route + repair + touch-up) | 1,724 + 69 + 1,244 + 17 = 3,054 | 1,788 + 3 + 12 + 0 = 1,803 | at most 2,000: met |
+| Power at TT, closed / Vt; leakage at TT after Vt | 72.7 / 71.7 mW; 1.062 mW | 72.68 / 71.73 mW; 1.061 mW | within 73.0 / 72.0 mW; 1.07 mW: met |
+| Hold WNS at SS / TT / FF, closed | +27.9 / +19.4 / +7.9 ps | +23.7 / +13.8 / +7.9 ps | not negative: met |
+| Hold WNS at SS / TT / FF, Vt | +32.9 / +21.4 / +10.6 ps | +29.7 / +16.7 / +8.2 ps | not negative: met |
+| Clock slew at TT; worst clock-pin slew at SS | 38.6; 53.9 ps | 38.7; 60.0 ps | at most 54 ps: met; no worse than 53.9 ps: **missed** |
+| Core clock mean insertion / skew at SS | 271.4 / 59.3 ps | 272.9 / 60.0 ps | at most 277.8 / 71.6 ps: met |
+| Port-register spread at SS | 14.9 ps | 19.0 ps | at most 30 ps: met |
+
+Hold buffers are counted by `make hold-buffers` on the clock stage's database (runs/route-12-hold-buffers.txt) and from the later stages' logs. The largest loss and the routed slack before repair are from `make route-correlation` (runs/route-12-correlation.txt, runs/route-10-correlation.txt, runs/route-9-correlation.txt); route-12 repeats route-10 figure for figure. The worst clock-pin slew is from `make clock-tree` (runs/route-12-clock-tree.txt), and the other figures are sign-off's (signoff-10).
+
+Three aims were missed, each after the attempts that runs/margin-1.rst records:
+
+- **Routed setup before repair.** Route-9 met it with +1.3 ps; route-12, with the fitted capacitance, misses it by 7.2 ps, on bank01's write data. Global route now reads -34.5 ps before its own repair, against -24.3 ps on route-9 with the platform's capacitance, and repairs to +10.9 ps either way; the routed database then loses up to 21.7 ps against it. The write-select copy's own buffer tree (52 and 336 loads on its two largest nets) still doubles its resistance in vias on the routed wires.
+- **Largest loss from global route to routed.** 29.5 ps on route-9 and 21.7 ps on route-12, against 10 ps. On the long nets that move most, routed resistance and capacitance are within 15% of the estimate, and yet the routed net delay comes out 5 to 9 ps longer. That part of the difference lies in the estimate's delay model, not in its layer values, and was not traced further in this release.
+- **Worst clock-pin slew at SS.** 60.0 ps at cap0's clock gate, against release 1.2's 53.9 ps (60.2 ps on route-9). cap0's and cap1's gates hang on a BUFx8 of the tree's second level (clkbuf_trunk2_02) 38 um away. The tree sizes its buffers by the clock wires' M5 estimate, 19.3 ohm/um, while the routed clock nets carry 53.8 ohm/um counting their vias (runs/route-9-layer-rc.txt). Sign-off's clock slew at TT, 38.7 ps, is within its limit.
+
+The release ships, since everything that release 1.2 signs off passes: SIGNOFF PASS on both configurations, every own check, the Vt shares, the die area and the power goals, and the rebuilt views.
+
+### Rebuilding release 1.2
+
+Release 1.2 is commit 08d3d62, which holds the flow of 2ad4c63 with the views and power goals of that release, and its records end at 686fc6f. Its sign-off run (signoff-7) was resumed from the repair stage at 2ad4c63 after a first run from 52a7ca0 had stopped. To rebuild it, check out 08d3d62 in a clean clone and run `make signoff` with an empty build folder at the default 12 threads. That rebuild was not run.
+
 Release 1.2
 -----------
 
@@ -94,76 +141,75 @@ Layout
 
 ![Placed layout after the Vt recovery](doc/images/layout.png)
 
-The placement of route-8 after the Vt recovery, drawn from its DEF by `make picture` without fill, decap and taps, with cells coloured by unit (S = 231.66 um). The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant.
+The placement of route-12 after the Vt recovery, drawn from its DEF by `make picture` without fill, decap and taps, with cells coloured by unit (S = 231.66 um). The outline is an L, with the forward predistorter's notch (hatched) in the north-east quadrant.
 
-![Core clock tree](doc/images/tree-release-1.2.png)
+![Core clock tree](doc/images/tree-release-1.3.png)
 
-The clock tree of route-8 (`make tree-picture`): root and trunk buffers by level, the clock gates and clones as red squares (the eight SRAM gates beside their macros' pins), and the registers of each leaf net in one colour. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm.
+The clock tree of route-12 (`make tree-picture`): root and trunk buffers by level, the clock gates and clones as red squares (the eight SRAM gates beside their macros' pins), and the registers of each leaf net in one colour. The capture macros stand in two facing columns on the west edge, bank00 and bank01 in the NW arm and bank10 and bank11 in the SE arm.
 
 ![Routing congestion](doc/images/congestion.png)
 
-Track usage of route-8 in 5 um tiles on M2 to M7 (`make congestion-map`): 10.3% on average, at most 35.4% over all layers and 64.2% on one layer (M6), with no tile over 80% (runs/route-8-congestion.txt).
+Track usage of route-12 in 5 um tiles on M2 to M7 (`make congestion-map`): 10.7% on average, at most 40.2% over all layers and 64.8% on one layer (M5), with no tile over 80% (runs/route-12-congestion.txt).
 
 Targets and results
 -------------------
 
-Figures name the run that gave them (runs/runs.rst). signoff-7 judged route-8, before (closed) and after the Vt recovery (Vt).
+Figures name the run that gave them (runs/runs.rst). signoff-10 judged route-12, before (closed) and after the Vt recovery (Vt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bit-exact against the reference model | every export beat | 16 of 16 bench items pass | signoff-7 |
-| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-7 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-7 |
-| Mutants caught | the limits' bars | 100%, control 100% | signoff-7 |
-| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24, closed and Vt | signoff-7 |
-| Registers against the synthesized netlist (equiv) | every register | 8,811 of 8,811 proved, closed and Vt, with the clock gate clones and the eight SRAM gates | signoff-7 |
-| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +2.9 ps closed, +4.3 ps Vt | signoff-7 |
-| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +27.9 / +19.4 / +7.9 ps closed, +32.9 / +21.4 / +10.6 ps Vt | signoff-7 |
-| Slew, capacitance, port buffers | the limits | pass | signoff-7 |
-| Port skew of the core clock | within 45.2 ps of the mean at every corner | 14.9 ps (worst corner) | signoff-7 |
-| Clock slew at TT | at most 60 ps | 38.6 ps closed, 38.0 ps Vt | signoff-7 |
-| Static IR drop | 3% per rail | 2.11% closed, 2.09% Vt (estimate with the typical SRAM view) | signoff-7 |
-| Power at TT on the workload | reported | 72.7 mW closed, 71.7 mW Vt (estimate) | signoff-7 |
-| Leakage at TT | below the closed block's | 1.194 mW closed, 1.062 mW Vt (estimate) | signoff-7 |
-| Crossings | every synchronizer | pass | signoff-7 |
-| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and opens | signoff-7 |
-| Vt recovery frozen against the closed block | logic, placement, pins, outline, tree, metal | pass: 0 changes to logic, placement, pins, outline, tree and every metal and via layer | signoff-7 |
-| Die area | at most 53,670 um2 | 53,666 um2 (231.66 um square bounding the L) | signoff-7 |
-| Utilization of the L | 53% at RTL freeze | 54.4% after placement | route-8 |
-| Placed cells | about 50,000 (estimate) | 68,418 synthesized, 78,365 placed with taps, clock, hold and repair buffers | signoff-7 |
+| Bit-exact against the reference model | every export beat | 16 of 16 bench items pass | signoff-10 |
+| Pass cycles, TAPS = 4 | at most 12,416 | 12,346 | signoff-10 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 99.7% | signoff-10 |
+| Mutants caught | the limits' bars | 100%, control 100% | signoff-10 |
+| Gate-level bench, synthesized and final netlist | every run, four starts | 24 of 24, closed and Vt | signoff-10 |
+| Registers against the synthesized netlist (equiv) | every register | equiv passed 6 of 6 items, closed and Vt, with the select copies, the clock gate clones and the eight SRAM gates | signoff-10 |
+| Core setup at SS, 27 ps uncertainty, 5% OCV | slack not negative | +16.6 ps closed, +15.1 ps Vt | signoff-10 |
+| Hold at SS, TT, FF, 8 ps uncertainty | slack not negative | +23.7 / +13.8 / +7.9 ps closed, +29.7 / +16.7 / +8.2 ps Vt | signoff-10 |
+| Slew, capacitance, port buffers | the limits | pass | signoff-10 |
+| Port skew of the core clock | within 45.2 ps of the mean at every corner | 19.0 ps (worst corner) | signoff-10 |
+| Clock slew at TT | at most 60 ps | 38.7 ps closed, 38.3 ps Vt | signoff-10 |
+| Static IR drop | 3% per rail | 2.03% closed, 2.01% Vt (worst rail; estimate with the typical SRAM view) | signoff-10 |
+| Power at TT on the workload | reported | 72.68 mW closed, 71.73 mW Vt (estimate) | signoff-10 |
+| Leakage at TT | below the closed block's | 1.191 mW closed, 1.061 mW Vt (estimate) | signoff-10 |
+| Crossings | every synchronizer | pass | signoff-10 |
+| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and opens | signoff-10 |
+| Vt recovery frozen against the closed block | logic, placement, pins, outline, tree, metal | pass: 0 changes to logic, placement, pins, outline, tree and every metal and via layer | signoff-10 |
+| Die area | at most 53,670 um2 | 53,666 um2 (231.66 um square bounding the L) | signoff-10 |
+| Utilization of the L | 53% at RTL freeze | 54.5% after placement | route-12 |
+| Placed cells | about 50,000 (estimate) | 68,948 synthesized, 74,949 placed with clock, hold and repair buffers (sign-off's count) | signoff-10 |
 
 Vt shares of the placed standard cells (scripts/vt_shares.tcl, runs/vt-eco.rst). The specification asks for at most 32% SLVT and at least 30% RVT.
 
 | Flavor | Closed (final.v) | After the recovery (vt.v) |
 |---|---|---|
-| SLVT | 16.25% | 0.74% |
-| LVT | 16.05% | 10.16% |
-| RVT | 67.70% | 89.10% |
+| SLVT | 16.78% | 1.05% |
+| LVT | 16.88% | 9.85% |
+| RVT | 66.34% | 89.11% |
 
-Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,086.4 to 288.2 uW (route-8). The macros' leakage (1.031 mW at TT) rests on their typical view and is not changed by the recovery.
+Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,070.7 to 282.0 uW (route-12). The macros' leakage (1.031 mW at TT) rests on their typical view and is not changed by the recovery.
 
 Release runs
 ------------
 
-After the views and the power goals of release 1.2 were committed (08d3d62), `signoff run --release` ran on both configurations on signoff-7's build folder:
+After the record run, `signoff run --release` ran on both configurations in the record's clone and build folder at 5d867fd, one after the other, each with an output folder of its own (build/signoff/release_closed, build/signoff/release_vt); the first ran while the record's own checks were still reading its folders:
 
     SIGNOFF PASS illimani_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
 
-Both runs also passed record, which compares the figures with runs/signoff.csv, and goals, which holds the power goals. The recovery's rebuilt check passed on the committed views. lock is not applicable in a clone outside the project's workspace. signoff/pending is empty.
-
-A first pair of release runs was started without an output folder of its own while the own checks still read signoff-7's output, and was stopped within a minute. The release runs above then wrote that folder again, and the own checks that read it (worst paths, clock power and timing agreement), which had failed on the emptied folder, ran again on it and passed.
+Both runs also passed record, which compares the figures with runs/signoff.csv as the record run wrote it, and goals, which holds the power goals. The recovery's rebuilt check passed on the committed views. lock is not applicable in a clone outside the project's workspace. signoff/pending is empty.
 
 What stays open:
 
-- Setup at SS closed with +2.9 ps (closed) and +4.3 ps (Vt), below the aim of +7.7 ps (Release 1.2).
-- The clock stage's estimate misjudged bank00's input setup by 72 ps against the routed wires, and the repair stage made up for it with five clock delay buffers and 1,244 hold buffers. Where the 72 ps came from was not traced.
-- cap2 and cap3 find no tree net within 45 um early enough, so they arrive about 65 ps after their targets with the placement estimate and their inputs keep 106 hold buffers each after the tree.
-- The tree's first level and root still drive 64 to 91 um of wire to the next level, about 80 ps of slew at SS with the estimate.
+- Setup at SS on the routed database before repair misses by 7.2 ps on route-12 (aim: not negative), and the largest loss from global route to routed is 21.7 ps (aim: at most 10 ps); route-9 had +1.3 ps and 29.5 ps (Release 1.3, runs/margin-1.rst). Routed net delays on long nets exceed the global-route estimate's by 5 to 9 ps at nearly equal resistance and capacitance, which was not traced further.
+- The worst clock-pin slew at SS is 60.0 ps at cap0's clock gate, above release 1.2's 53.9 ps. The tree sizes its buffers by an M5 estimate of the clock wires that leaves out their vias.
+- The capture macros' inputs take 182 to 184 hold buffers each after the tree on route-12 (159 on route-9), since their pins are on one edge and need hold at every corner.
+- The tree's first level and root drove 64 to 91 um of wire to the next level on route-8, about 80 ps of slew at SS with the estimate; this was not measured again.
 - The four-state reset check runs on the netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).
 - The SRAM has a typical-only view, so IR drop, power, leakage and the SRAM arcs of the Liberty models are estimates.
-- The placed cell count (78,365) is well above the estimate of about 50,000.
-- scripts/clock_tree.tcl and scripts/port_skew.tcl repeat nine lines that load one corner, scripts/clock_power.tcl repeats clock_tree.tcl's eight-line cell sorter, and flow/eco.tcl's SRAM delay buffers repeat the shape of flow/cts.tcl's ten-line insertion loop (`duplicates`).
+- The placed cell count (74,949) is well above the estimate of about 50,000.
+- Release 1.2's rebuild from 08d3d62 was not run.
+- `duplicates` still lists the repair and touch-up stages' shared clear-and-route shape (flow/eco.tcl, flow/touchup.tcl), flow/eco.tcl's SRAM delay loop against flow/cts.tcl's insertion loop, the database reading of scripts/layer_rc.tcl against scripts/route_correlation.tcl (nine lines), and flow/place.tcl's scan input buffer loop against its scan output loop (eight lines of the same shape), which came with the release's last flow change and was left as signed off.
 
 RTL freeze
 ----------
@@ -179,19 +225,21 @@ Besides sign-off the project runs its own checks, each of which was seen to fail
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through all nine chains | `make scan-shift`, `make scan-shift-vt` | 19 passed, 0 failed on the final and on the recovered netlist of route-8, with the chains ordered by clone |
-| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-8 |
-| Floorplan and scan targets | `make check-floorplan` | all items pass on route-8, 54.4% of the L; fails on route-4's placed database, where 2 first stages feed more |
-| Congestion picture | `make congestion-map` | no tile over 80% on route-8; fails on a database without routing |
-| Worst path excerpts | `make worst-paths` | worst setup and hold path of each corner with both clock paths (runs/signoff-7-paths.txt); fails on a missing corner, report or line it cannot read, or a slack that is not sign-off's |
-| Port-register spread by interface | `make port-skew` | core 17.3 ps at SS after routing, by OpenROAD's extraction and late arrivals (runs/route-8-port-skew.txt) |
-| Hold buffers by kind | `make hold-buffers` | 1,724 after the tree, every one classified, with the SRAM input buffers by macro (runs/route-8-hold-buffers.txt); fails on a buffer of unknown kind |
-| Clock tree insertion delay, skew, levels and branches | `make clock-tree` | runs/route-8-clock-tree.txt, with each SRAM's gate and the worst clock-pin slew by corner; fails on a missing database or a clock gate with an open output (runs/tree-2.rst, and an SRAM gate of route-8 in the review table) |
-| Hold pairs before repair and their shared clock path | `make hold-pairs` | runs/route-8-hold-pairs.txt, on the clock stage's database before repair |
-| Tree picture | `make tree-picture` | doc/images/tree-release-1.2.png; fails on a missing database or an open gate output |
-| Flow timing against sign-off | `make timing-agreement`, `make timing-agreement-vt` | runs/route-8-timing-agreement.txt; fails on a difference over 2 ps or a figure it cannot read |
-| Clock power by part of the tree | `make clock-power` | runs/signoff-7-clock-power.txt, 5.78 mW in the tree; fails on a missing file, an unread line, a tree cell without a power figure or a total that is not sign-off's (runs/power-1.rst) |
-| Vt shares | `make vt-shares` | pass on route-8's recovered netlist; fails on a netlist with its RVT cells renamed SLVT (runs/vt-eco.rst) |
+| Scan shift through all nine chains | `make scan-shift`, `make scan-shift-vt` | 19 passed, 0 failed on the final and on the recovered netlist of route-12, with the chains ordered by clone and each scan input buffered |
+| Four-state reset simulation (Icarus, netlist) | `make reset-xcheck` | 3 passed, 0 failed on the synthesized netlist of route-12 |
+| Floorplan and scan targets | `make check-floorplan` | all items pass on route-12, 54.5% of the L; fails on route-4's placed database, where 2 first stages feed more |
+| Congestion picture | `make congestion-map` | no tile over 80% on route-12 (runs/route-12-congestion.txt); fails on a database without routing |
+| Worst path excerpts | `make worst-paths` | worst setup and hold path of each corner with both clock paths (runs/signoff-10-paths.txt); fails on a missing corner, report or line it cannot read, or a slack that is not sign-off's |
+| Port-register spread by interface | `make port-skew` | core 21.5 ps at SS after routing, by OpenROAD's extraction and late arrivals (runs/route-12-port-skew.txt) |
+| Hold buffers by kind | `make hold-buffers` | 1,788 after the tree, every one classified, with the SRAM input buffers by macro (runs/route-12-hold-buffers.txt); fails on a buffer of unknown kind |
+| Clock tree insertion delay, skew, levels and branches | `make clock-tree` | runs/route-12-clock-tree.txt, with each SRAM's gate, each write-select copy beside its macro, and the worst clock-pin slew by corner; fails on a missing database or a clock gate with an open output (runs/tree-2.rst, and an SRAM gate of route-8 in the review table) |
+| Hold pairs before repair and their shared clock path | `make hold-pairs` | runs/route-12-hold-pairs.txt, on the clock stage's database before repair |
+| Tree picture | `make tree-picture` | doc/images/tree-release-1.3.png; fails on a missing database or an open gate output |
+| Flow timing against sign-off | `make timing-agreement`, `make timing-agreement-vt` | runs/route-12-timing-agreement.txt, closed and Vt within 2 ps; fails on a difference over 2 ps or a figure it cannot read |
+| Clock power by part of the tree | `make clock-power` | runs/signoff-10-clock-power.txt, 5.70 mW in the tree; fails on a missing file, an unread line, a tree cell without a power figure or a total that is not sign-off's (runs/power-1.rst) |
+| Route correlation, global route against routed | `make route-correlation` | runs/route-12-correlation.txt: 797 endpoints, largest loss 21.7 ps, routed worst -7.2 ps before repair; fails on a missing database ("no readable database"), and on a table line that it cannot read (a corrupted line of route-10's routed table: "cannot read line 20") |
+| Layer resistance and capacitance fitted to the extraction | `make layer-rc` | runs/route-8-layer-rc.txt and runs/route-9-layer-rc.txt, whose M7 capacitance set the estimate's (flow/wire_rc.tcl); fails on a missing database ("no readable database") |
+| Vt shares | `make vt-shares` | pass on route-12's recovered netlist (SLVT 1.05%, RVT 89.11%); fails on a netlist with its RVT cells renamed SLVT (runs/vt-eco.rst) |
 
 The floorplan check's test that no chain ends on a synchronizer's first stage passed on place-5, while sign-off's crossings check found chain 5 ending on one. Neither the check nor the stitcher traced a first stage through the scan-mode reset bypass gate. Both now trace up to four levels of gates: the check fails on route-4's placed database and passes on route-5's, and sign-off's crossings check passes on route-5. The SDC sets no clock-path slew limit, so `make clock-tree` reports the worst clock-pin slew at each corner beside sign-off's own clock slew check at TT.
 
@@ -220,7 +268,7 @@ Build
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make report-units` | cells by unit and floorplan region |
 | `make cts`, `make global_route`, `make detail_route` | clock tree, global and detailed route |
-| `make eco` | repair on the routed database from extracted parasitics, with SRAM clocks delayed where their inputs miss setup, routed again where it changed anything |
+| `make eco` | repair as a small ECO on the routed database: reads the detailed-route stage's SPEF, repairs slew, capacitance, setup at SS and hold, clears and routes only the changed cells' nets, stops above 200 changed cells, extracts and times again; an SRAM clock delay only as a last resort that its log names |
 | `make touchup` | slew and hold repair on the repaired route, rerouting only the nets whose pins changed |
 | `make final` | final database and GDS of the closed block |
 | `make vt` | Vt recovery on the closed database: cells swapped between flavors by slack, no cell moved, no wire changed |
@@ -231,6 +279,8 @@ Build
 | `make clock-tree`, `make hold-pairs`, `make tree-picture` | the clock tree's insertion delay and skew at SS, TT and FF, the hold pairs before repair, and its picture |
 | `make clock-power` | the clock tree's power by part, from the last sign-off run's power by instance |
 | `make timing-agreement`, `make timing-agreement-vt` | the flow's worst slack against the last sign-off run's, at every corner |
+| `make route-correlation` | every endpoint within 50 ps of the worst at SS, timed on the global-route database and on the routed database before repair, with its move split into launch clock, capture clock and data and the nets that moved most |
+| `make layer-rc` | resistance and capacitance per layer and via fitted to the routed database's extraction, against the estimate's layer values |
 
 The flow runs at 12 threads unless THREADS says otherwise, the count at which the recorded runs were made. Routing results can depend on the thread count, so repeat a run at the same count.
 
