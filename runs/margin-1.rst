@@ -108,7 +108,7 @@ touch-up                          +16.6 ps          +23.7 / +7.9 ps   0 (nothing
 
 With M7's capacitance raised, global route read -34.5 ps before its repair, and repaired to +10.9 ps. The routed database still missed setup before repair, by 7.2 ps on bank01's write data. The repair stage resized 21 cells, inserted 26 buffers for slew and 12 for hold, counted 57 cells new or changed, routed 83 nets with no marker left in 17 minutes, and needed no SRAM clock delay.
 
-``make route-correlation`` on route-10 (runs/route-10-correlation.txt) found 797 endpoints within 50 ps of the worst. The largest loss fell from 29.5 to 21.7 ps, at ``u_export.g_entry[1].entry[59]``, whose worst path starts at another register at global route. 246 endpoints lose more than 10 ps, against 150 on route-9, and bank01's write data went from +10.9 to -7.2 ps, 11.5 ps of it in the wires of its write-select copy's buffer tree (52 and 336 loads on its two largest nets, whose resistance doubled on the routed wires). The nets that move most still come out slower routed with nearly the estimated resistance and 2 to 5 fF more capacitance, by 5 to 9 ps each.
+``make route-correlation`` on route-10 (runs/route-10-correlation.txt) found 797 endpoints within 50 ps of the worst. The largest loss fell from 29.5 to 21.7 ps, at ``u_export.g_entry[1].entry[59]``, whose worst path starts at another register at global route. 246 endpoints lose more than 10 ps, against 150 on route-9, and bank01's write data went from +10.9 to -7.2 ps, 11.5 ps of it in the wires of its write-select copy's buffer tree (52 and 336 loads on its two largest nets, whose resistance rose by 55 and 90% on the routed wires). The nets that move most still come out slower routed with nearly the estimated resistance and 2 to 5 fF more capacitance, by 5 to 9 ps each.
 
 Route-10's sign-off (signoff-9) failed structure: the chain's net kept the port's name behind the new scan input buffer, so the written netlist read the buffer's input as undriven and each scan input as driven twice. The port now keeps a net of its own name (5d867fd), and route-12 is the release's build from that commit. A build from 61a1932 (route-11), which only added route-10's views, was stopped in its clock stage when the fault was found.
 

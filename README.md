@@ -38,10 +38,10 @@ Release 1.2's routed database had missed setup at SS by 62.0 ps, where global ro
 
 Hold buffers are counted by `make hold-buffers` on the clock stage's database (runs/route-12-hold-buffers.txt) and from the later stages' logs. The largest loss and the routed slack before repair are from `make route-correlation` (runs/route-12-correlation.txt, runs/route-10-correlation.txt, runs/route-9-correlation.txt); route-12 repeats route-10 figure for figure. The worst clock-pin slew is from `make clock-tree` (runs/route-12-clock-tree.txt), and the other figures are sign-off's (signoff-10).
 
-Three aims were missed, each after the attempts that runs/margin-1.rst records:
+Three aims were missed. The first two were attempted twice (route-9 with the select copies and the small repair, route-10 and route-12 with the fitted capacitance, runs/margin-1.rst), not three times; the clock-pin slew was not attempted in this release:
 
-- **Routed setup before repair.** Route-9 met it with +1.3 ps; route-12, with the fitted capacitance, misses it by 7.2 ps, on bank01's write data. Global route now reads -34.5 ps before its own repair, against -24.3 ps on route-9 with the platform's capacitance, and repairs to +10.9 ps either way; the routed database then loses up to 21.7 ps against it. The write-select copy's own buffer tree (52 and 336 loads on its two largest nets) still doubles its resistance in vias on the routed wires.
-- **Largest loss from global route to routed.** 29.5 ps on route-9 and 21.7 ps on route-12, against 10 ps. On the long nets that move most, routed resistance and capacitance are within 15% of the estimate, and yet the routed net delay comes out 5 to 9 ps longer. That part of the difference lies in the estimate's delay model, not in its layer values, and was not traced further in this release.
+- **Routed setup before repair.** Route-9 met it with +1.3 ps; route-12, with the fitted capacitance, misses it by 7.2 ps, on bank01's write data. Global route now reads -34.5 ps before its own repair, against -24.3 ps on route-9 with the platform's capacitance, and repairs to +10.9 ps either way; the routed database then loses up to 21.7 ps against it. The write-select copy's own buffer tree (52 and 336 loads on its two largest nets) still gains 55 to 90% of resistance on the routed wires, in vias.
+- **Largest loss from global route to routed.** 29.5 ps on route-9 and 21.7 ps on route-12, against 10 ps. On the long nets that move most, routed resistance and capacitance are within 15% of the estimate, and yet the routed net delay comes out 5 to 9 ps longer. The layer values do not account for that part, and its cause was not traced in this release.
 - **Worst clock-pin slew at SS.** 60.0 ps at cap0's clock gate, against release 1.2's 53.9 ps (60.2 ps on route-9). cap0's and cap1's gates hang on a BUFx8 of the tree's second level (clkbuf_trunk2_02) 38 um away. The tree sizes its buffers by the clock wires' M5 estimate, 19.3 ohm/um, while the routed clock nets carry 53.8 ohm/um counting their vias (runs/route-9-layer-rc.txt). Sign-off's clock slew at TT, 38.7 ps, is within its limit.
 
 The release ships, since everything that release 1.2 signs off passes: SIGNOFF PASS on both configurations, every own check, the Vt shares, the die area and the power goals, and the rebuilt views.
