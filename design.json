@@ -60,7 +60,7 @@
       "+test=visibility +seed=4",
       "+test=export_stall +seed=5",
       "+test=commands +seed=6",
-      "+test=ahb +seed=7",
+      "+test=ahb,irq_masked +seed=7",
       "+test=resets +domain=core +seed=8",
       "+test=resets +domain=fabric +seed=9",
       "+test=resets +domain=both +seed=10",
