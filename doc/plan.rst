@@ -192,7 +192,7 @@ Each reset port goes through a ``dpd_reset_sync`` in its own domain (three flip-
 
 The AHB response logic (the data-phase flags and the two-cycle ERROR sequence) is not reset. It samples the bus every cycle, so it answers transfers with ERROR while the register file is still held in reset, and from any state it settles once the fabric reset has been high for three cycles, when a settling rule forces the idle response (hreadyout high, hresp low) in any cycle with no transfer in it or the cycle before. From a random start under reset that is by the sixth fabric edge; before it the flags can show any pattern, the second cycle of an ERROR among them, so the testbench judges the response shape only once the first reset has ended.
 
-Commands cross from the fabric to the core by a toggle request and a toggle acknowledge. A COMMAND write stores the code and the snapshot of STEP, GAIN_A, GAIN_B and INIT_GAIN and flips the request in the cycle that ends the write. The core synchronizes the request in three stages, samples the held snapshot when it sees the change, starts or rejects the command, and flips its acknowledge, which returns through two stages. The snapshot is stable from before the request flips until the acknowledge returns, because further command and configuration writes are held.
+Commands cross from the fabric to the core by a toggle request and a toggle acknowledge. A COMMAND write stores the code and the snapshot of STEP, GAIN_A, GAIN_B and INIT_GAIN and flips the request in the cycle that ends the write. The core synchronizes the request in three stages, samples the held snapshot when it sees the change, starts or rejects the command, and flips its acknowledge, which returns through two stages. The snapshot is stable from before the request flips until the acknowledge returns, because further command and configuration writes are held. A COMMAND sampled at the first or second edge after ``fabric_rst_n`` falls ends after the fabric reset has reached the slave, so the configuration registers are reset only once no COMMAND is in its data phase, and its snapshot takes the values written before the reset.
 
 Status returns the same way. The core collects events into a pending set and, whenever its last snapshot has been acknowledged, moves the pending set, BUSY, OPERATION, PASS_COUNT and PASS_CYCLES into a held snapshot and flips its request. The fabric takes the snapshot when it sees the change, ORs its events into IRQ_STATUS and flips the acknowledge.
 

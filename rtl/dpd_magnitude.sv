@@ -43,12 +43,12 @@ module dpd_magnitude
   logic [15:0]        operand_right_b;
   logic               operand_subtract;
   logic               operand_round;
-  logic [63:0]        partial_left;
-  logic [63:0]        partial_right;
+  logic [65:0]        partial_left;
+  logic [65:0]        partial_right;
   logic               product_subtract;
   logic               product_round;
-  logic [31:0]        total;
-  logic signed [17:0] rounded;
+  logic [32:0]        total;
+  logic signed [18:0] rounded;
   logic signed [15:0] saturated;
 
   logic signed [15:0] u_a_i;
@@ -80,10 +80,11 @@ module dpd_magnitude
 
   // signed 16 x 16 product in carry-save form
   // Baugh-Wooley rows are reduced by six levels of full adders. The two rows
-  // that remain add up to the product modulo 2^32.
-  function automatic logic [63:0] carry_save_product(logic [15:0] left, logic [15:0] right);
-    logic [31:0] rows [17];
-    logic [31:0] reduced [17];
+  // that remain add up to the product modulo 2^33, one bit wider than a
+  // product, because the sum of two products can reach +2^31.
+  function automatic logic [65:0] carry_save_product(logic [15:0] left, logic [15:0] right);
+    logic [32:0] rows [17];
+    logic [32:0] reduced [17];
 
     // form the partial products
     for (int row = 0; row < 16; row++) begin
@@ -92,7 +93,7 @@ module dpd_magnitude
         rows[row][row + column] = (left[column] && right[row]) ^ ((row == 15) != (column == 15));
       end
     end
-    rows[16] = 32'h8001_0000;
+    rows[16] = 33'h1_8001_0000;
 
     // compress three rows into two, six times
     for (int level = 0; level < 6; level++) begin
@@ -100,9 +101,9 @@ module dpd_magnitude
         reduced[row] = '0;
       end
       for (int group = 0; group < 5; group++) begin
-        logic [31:0] first;
-        logic [31:0] second;
-        logic [31:0] third;
+        logic [32:0] first;
+        logic [32:0] second;
+        logic [32:0] third;
         first = rows[3 * group];
         second = rows[3 * group + 1];
         third = rows[3 * group + 2];
@@ -230,22 +231,22 @@ module dpd_magnitude
 
   always_ff @(posedge product_clk) begin
     partial_left <= carry_save_product(operand_left_a, operand_right_a);
-    partial_right <= carry_save_product(operand_left_b, operand_right_b) ^ {64{operand_subtract}};
+    partial_right <= carry_save_product(operand_left_b, operand_right_b) ^ {66{operand_subtract}};
     product_subtract <= operand_subtract;
     product_round <= operand_round;
   end
 
   // add both products, round and saturate to +/-32767
-  // Every sum fits in 32 signed bits, so the products stay modulo 2^32. The
+  // A sum lies within +/-(2^31 + 2^13), so 33 bits hold it exactly. The
   // subtracted pair arrives with both rows inverted, so 2 is added here.
-  assign total = partial_left[63:32] + partial_left[31:0] + partial_right[63:32] + partial_right[31:0]
-               + {18'd0, product_round, 11'd0, product_subtract, 1'b0};
-  assign rounded = 18'($signed(total) >>> 14);
+  assign total = partial_left[65:33] + partial_left[32:0] + partial_right[65:33] + partial_right[32:0]
+               + {19'd0, product_round, 11'd0, product_subtract, 1'b0};
+  assign rounded = 19'($signed(total) >>> 14);
 
   always_comb begin
-    if (rounded > 18'sd32767) begin
+    if (rounded > 19'sd32767) begin
       saturated = 16'sd32767;
-    end else if (rounded < -18'sd32767) begin
+    end else if (rounded < -19'sd32767) begin
       saturated = -16'sd32767;
     end else begin
       saturated = rounded[15:0];
@@ -304,12 +305,12 @@ module dpd_magnitude
 
   always_ff @(posedge root_clk) begin
     if (phase[6]) begin
-      radicand_a <= total;
+      radicand_a <= total[31:0];
     end else if (root_busy) begin
       radicand_a <= {radicand_a[27:0], 4'b0000};
     end
     if (phase[7]) begin
-      radicand_b <= total;
+      radicand_b <= total[31:0];
       remainder_a <= '0;
       remainder_b <= '0;
       root_a <= '0;

@@ -171,9 +171,9 @@ module dpd_regs (
                       || hwdata[2:0] == dpd_pkg::CMD_EXPORT;
   assign command_send = write_okay && write_command;
 
-  // The response flags are not reset. They sample the bus every cycle and
-  // settle within two cycles from any state, so a transfer seen while
-  // fabric_reset is high still gets its two-cycle ERROR.
+  // The response flags are not reset. They sample the bus every cycle, so a
+  // transfer seen while fabric_reset is high still gets its two-cycle ERROR.
+  // From a random start under reset they settle by the sixth fabric edge.
   //
   // A COMMAND write always takes one wait state. Its code is only on hwdata
   // in the data phase, and hresp and hreadyout must come from registers.
@@ -271,11 +271,18 @@ module dpd_regs (
     end
   end
 
+  // A COMMAND accepted before the reset reached the slave can still end in
+  // the reset, and its snapshot must take what software wrote. So the
+  // command's configuration is reset only once no COMMAND is in its data phase.
+  logic config_reset;
+
+  assign config_reset = fabric_reset && !write_command;
+
   assign irq_enable_next = fabric_reset ? '0 : write_irq_enable_now ? hwdata[5:0] : irq_enable;
-  assign step_next = fabric_reset ? STEP_RESET : write_step_now ? hwdata[4:0] : step;
-  assign gain_a_next = fabric_reset ? GAIN_RESET : write_gain_a_now ? hwdata : gain_a;
-  assign gain_b_next = fabric_reset ? GAIN_RESET : write_gain_b_now ? hwdata : gain_b;
-  assign init_gain_next = fabric_reset ? GAIN_RESET : write_init_gain_now ? hwdata : init_gain;
+  assign step_next = config_reset ? STEP_RESET : write_step_now ? hwdata[4:0] : step;
+  assign gain_a_next = config_reset ? GAIN_RESET : write_gain_a_now ? hwdata : gain_a;
+  assign gain_b_next = config_reset ? GAIN_RESET : write_gain_b_now ? hwdata : gain_b;
+  assign init_gain_next = config_reset ? GAIN_RESET : write_init_gain_now ? hwdata : init_gain;
 
   always_comb begin
     case (word_address)
@@ -333,35 +340,35 @@ module dpd_regs (
 
   dpd_clock_gate u_gain_a_gate (
     .clk(fabric_clk),
-    .enable(fabric_reset || write_gain_a_now),
+    .enable(config_reset || write_gain_a_now),
     .test_enable(scan_en),
     .gated_clk(gain_a_clk)
   );
 
   dpd_clock_gate u_gain_b_gate (
     .clk(fabric_clk),
-    .enable(fabric_reset || write_gain_b_now),
+    .enable(config_reset || write_gain_b_now),
     .test_enable(scan_en),
     .gated_clk(gain_b_clk)
   );
 
   dpd_clock_gate u_init_gain_gate (
     .clk(fabric_clk),
-    .enable(fabric_reset || write_init_gain_now),
+    .enable(config_reset || write_init_gain_now),
     .test_enable(scan_en),
     .gated_clk(init_gain_clk)
   );
 
   always_ff @(posedge gain_a_clk) begin
-    gain_a <= fabric_reset ? GAIN_RESET : hwdata;
+    gain_a <= config_reset ? GAIN_RESET : hwdata;
   end
 
   always_ff @(posedge gain_b_clk) begin
-    gain_b <= fabric_reset ? GAIN_RESET : hwdata;
+    gain_b <= config_reset ? GAIN_RESET : hwdata;
   end
 
   always_ff @(posedge init_gain_clk) begin
-    init_gain <= fabric_reset ? GAIN_RESET : hwdata;
+    init_gain <= config_reset ? GAIN_RESET : hwdata;
   end
 
   // A fabric reset leaves the request toggle alone, because a flip caused
