@@ -142,8 +142,8 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/check_gds.py
 		-rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 	$(PYTHON_EXE) flow/check_gds.py $@ $(FLOW)/final.def illimani_dpd fakeram_256x128 | tee $(REPORTS)/check_gds.txt
 
-# Sign-off: every stage from a clean build to GDS, the Vt recovery, the metal ECO on it and the views, then the
-# sign-off command on the closed block, on its Vt recovery and on the ECO, and the project's own checks.
+# Sign-off: every stage from a clean build to GDS, the Vt recovery and the views, then the
+# sign-off command on the closed block and on its Vt recovery, and the project's own checks.
 # signoff exits 0 on OPEN, so open items do not stop the target, and a FAIL or ERROR does.
 # Each run writes its figures to runs/signoff.csv, one after the other.
 SIGNOFF_OUT := build/signoff/illimani_dpd
@@ -151,13 +151,12 @@ SIGNOFF_CHECKS ?= scan-shift scan-shift-vt reset-xcheck check-floorplan congesti
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final vt views metal-eco metal-eco-views eco-source eco-synth
+	$(MAKE) --no-print-directory final vt views
 	@status=0; \
 	echo "signoff: running, log in $(FLOW)/logs/signoff.log"; \
 	$(SIGNOFF) run signoff/illimani_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(FLOW)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(FLOW)/logs/signoff.log; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -202,13 +201,11 @@ clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW)/$(stage).stamp) $(FLOW)/*.odb $(FLOW)/synth.v $(FLOW)/abc.constr
 	rm -f $(FLOW)/vt.stamp $(FLOW)/vt.def $(FLOW)/vt.v $(FLOW)/vt.gds
 	rm -f $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/klayout.lyt $(FLOW)/route.guide
-	rm -rf $(LOGS) $(REPORTS) $(VIEWS) $(FLOW)/metal_eco* $(ECO)
+	rm -rf $(LOGS) $(REPORTS) $(VIEWS)
 include mk/checks.mk
 include mk/tree.mk
 include mk/agreement.mk
 include mk/views.mk
 include mk/vt.mk
 include mk/correlation.mk
-include mk/eco.mk
 include mk/spares.mk
-include mk/metal_eco.mk

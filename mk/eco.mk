@@ -67,6 +67,6 @@ SIGNOFF_ECO_OUT := build/signoff/illimani_dpd_eco
 signoff-eco: $(FLOW)/metal_eco.gds $(ECO_SOURCE)/design.json $(ECO)/synth.v
 	@status=0; \
 	echo "signoff-eco: running, log in $(LOGS)/signoff_eco.log"; \
-	$(SIGNOFF) run signoff/illimani_dpd_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ECO_OUT) > $(LOGS)/signoff_eco.log 2>&1 || status=1; \
+	$(SIGNOFF) run eco/illimani_dpd_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ECO_OUT) > $(LOGS)/signoff_eco.log 2>&1 || status=1; \
 	tail -n 1 $(LOGS)/signoff_eco.log; \
 	exit $$status

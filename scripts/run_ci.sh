@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 out=build/ci
 threads=${CI_THREADS:-8}
 jobs=${CI_JOBS:-6}
-eco_jobs=${CI_ECO_JOBS:-4}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -29,13 +28,6 @@ echo "ci: function checks started (signoff lock, design, bench, coverage, mutant
 signoff run signoff/illimani_dpd.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function" \
   > "$out/function.log" 2>&1 &
 function_pid=$!
-
-# Make the metal ECO's patched copy, then check it as the base is checked
-echo "ci: ECO function checks started (patched copy, signoff lock, design, bench, coverage, mutants)"
-{ make --no-print-directory eco-source \
-    && signoff run signoff/illimani_dpd_eco.toml --only lock,design,bench,coverage,mutants -j "$eco_jobs" \
-      --out "$out/eco-function"; } > "$out/eco-function.log" 2>&1 &
-eco_function_pid=$!
 
 # Check the reference model's operators
 python3 model/test_model.py > "$out/model.log" 2>&1
@@ -72,10 +64,6 @@ fi
 wait $function_pid
 step "signoff function checks" $? "$out/function.log"
 grep -E '^(PASS|FAIL|OPEN) ' "$out/function.log" || true
-
-wait $eco_function_pid
-step "signoff function checks of the ECO's patched copy" $? "$out/eco-function.log"
-grep -E '^(PASS|FAIL|OPEN) ' "$out/eco-function.log" || true
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -27,4 +27,11 @@ max = 1.07
 figure = "power_mw"
 max = 72.0
 
-# the hand-off views are the metal ECO's from release 1.5, so their rebuilt entries stand in illimani_dpd_eco.toml
+# hand-off views, committed from the run that built them (views/)
+[[rebuilt]]
+committed = "views/illimani_dpd.lef"
+built = "$out/views/illimani_dpd.lef"
+
+[[rebuilt]]
+committed = "views/illimani_dpd_*.lib"
+built = "$out/views/illimani_dpd_*.lib"
