@@ -76,9 +76,9 @@ Capture and export handshakes
 
 Both ports follow valid/ready: a beat moves in every ``core_clk`` cycle in which valid and ready are both high at the rising edge.
 
-A CAPTURE command opens the capture buffer. ``cap_ready`` rises at most 4 core cycles after the command is accepted and stays high until exactly 1,024 beats have been taken. Beat e (counted from 0) becomes buffer entry e. ``cap_ready`` is low in the cycle after the 1,024th beat and stays low until the next CAPTURE. ``cap_valid`` and ``cap_data`` are ignored while ``cap_ready`` is low, and ``cap_valid`` may stay low for any number of cycles. The CAPTURE_DONE event is raised once the last entry is written.
+A CAPTURE command opens the capture buffer. ``cap_ready`` rises at most 4 core cycles after the command is accepted and stays high until exactly 1,024 beats have been taken. Beat e (counted from 0) becomes buffer entry e. ``cap_ready`` is low in the cycle after the 1,024th beat and stays low until the next CAPTURE. ``cap_valid`` and ``cap_data`` are ignored while ``cap_ready`` is low, and ``cap_valid`` may stay low for any number of cycles. The CAPTURE_DONE event is raised once the last entry is written, at most 4 core cycles after the last beat is taken.
 
-An EXPORT command sends TAPS x 256 beats in ascending order of ``exp_addr``, from 0 to TAPS x 256 - 1, each exactly once. ``exp_valid`` stays high, with ``exp_data`` and ``exp_addr`` unchanged, until the beat is taken, and a beat can be taken in every cycle. ``exp_ready`` may be held low for any number of cycles, which stalls the export and nothing else. The EXPORT_DONE event is raised after the last beat is taken.
+An EXPORT command sends TAPS x 256 beats in ascending order of ``exp_addr``, from 0 to TAPS x 256 - 1, each exactly once. ``exp_valid`` stays high, with ``exp_data`` and ``exp_addr`` unchanged, until the beat is taken, and a beat can be taken in every cycle. ``exp_ready`` may be held low for any number of cycles, which stalls the export and nothing else. The first beat shows on the port at most 10 core cycles after the EXPORT command is accepted. The EXPORT_DONE event is raised at most 4 core cycles after the last beat is taken.
 
 Commands
 --------
@@ -94,7 +94,7 @@ Code  Command     Operation                                                     
 4     EXPORT      send every cell of every tap on the export port                              EXPORT_DONE
 ====  ==========  ===========================================================================  =============
 
-INIT writes both bands of each tap-0 cell with (INIT_GAIN.I x 2^16, INIT_GAIN.Q x 2^16), so an initialized table exports INIT_GAIN on tap 0 and zero on every other tap. With INIT_GAIN at 1.0 (0x4000_0000) the trained predistorter starts as a pass-through.
+INIT writes both bands of each tap-0 cell with (INIT_GAIN.I x 2^16, INIT_GAIN.Q x 2^16), so an initialized table exports INIT_GAIN on tap 0 and zero on every other tap. INIT_DONE is raised at most 260 core cycles after INIT is accepted. With INIT_GAIN at 1.0 (0x4000_0000) the trained predistorter starts as a pass-through.
 
 The core runs one operation at a time. A command that reaches the core while an operation runs is acknowledged at once and rejected: the operation goes on unchanged and the REJECTED event is raised. This covers a command during a pass, init or export, and a CAPTURE while a pass reads the buffer. A rejected command leaves no other trace.
 
@@ -102,6 +102,8 @@ Command crossing
 ~~~~~~~~~~~~~~~~
 
 A COMMAND write sets a request that crosses into the core domain, and the core acknowledges it. STATUS.PENDING is high from the end of the write until the acknowledge is back in the fabric domain, which takes at most 16 fabric cycles while both domains run. A write to COMMAND, STEP, GAIN_A, GAIN_B or INIT_GAIN while PENDING is high is held with ``hreadyout`` low until PENDING falls, and then completes as if it had just started. Reads, and writes to IRQ_STATUS and IRQ_ENABLE, are never held.
+
+Either clock can stop in functional mode. Nothing is lost, and every crossing and operation completes once both clocks run again. While ``core_clk`` is stopped PENDING stays high, so a held write keeps ``hreadyout`` low until it runs.
 
 Registers
 ---------
@@ -146,21 +148,28 @@ AHB responses
 
 Every transfer gets exactly one response. A read, and a write to any register but COMMAND, completes with OKAY and no wait state. A COMMAND write takes one wait state, because its code arrives in the data phase, and a held write (see Command crossing) has more.
 
-==============================================================================  ===================
-Case                                                                            Response
-==============================================================================  ===================
-any transfer whose address phase is sampled from the third rising               ERROR
-``fabric_clk`` edge after ``fabric_rst_n`` falls up to the second rising edge
-with ``fabric_rst_n`` high
-a write held (PENDING) when the fabric reset reaches the slave                  ERROR, nothing written
-COMMAND write with a code other than 1 to 4                                     ERROR
-COMMAND write while CORE_IN_RESET is high (checked after any hold)              ERROR
-COMMAND write otherwise                                                         OKAY, command sent
-==============================================================================  ===================
++------------------------------------------------------------------------------+--------------------------+
+| Case                                                                         | Response                 |
++==============================================================================+==========================+
+| any transfer whose address phase is sampled from the third rising            | ERROR                    |
+| ``fabric_clk`` edge after ``fabric_rst_n`` falls up to and including the     |                          |
+| second rising edge with ``fabric_rst_n`` high                                |                          |
++------------------------------------------------------------------------------+--------------------------+
+| a write held (PENDING) when the fabric reset reaches the slave               | ERROR, nothing written   |
++------------------------------------------------------------------------------+--------------------------+
+| a held write whose PENDING falls before the second fabric edge after         | served as if not held    |
+| ``fabric_rst_n`` falls                                                       |                          |
++------------------------------------------------------------------------------+--------------------------+
+| COMMAND write with a code other than 1 to 4                                  | ERROR                    |
++------------------------------------------------------------------------------+--------------------------+
+| COMMAND write while CORE_IN_RESET is high (checked after any hold)           | ERROR                    |
++------------------------------------------------------------------------------+--------------------------+
+| COMMAND write otherwise                                                      | OKAY, command sent       |
++------------------------------------------------------------------------------+--------------------------+
 
 The fabric reset reaches the slave through a two-stage synchronizer, so a transfer sampled at the first or second edge after ``fabric_rst_n`` falls is still served. Its register effect is then cleared by the reset, but a command so written has already been sent and runs exactly once.
 
-ERROR takes two cycles, as AHB-Lite requires: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A transfer that gets ERROR changes nothing. ``hreadyout`` is high and ``hresp`` low whenever no response is under way, also during reset.
+ERROR takes two cycles, as AHB-Lite requires: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A transfer that gets ERROR changes nothing. ``hreadyout`` is high and ``hresp`` low whenever no response is under way. During reset this holds from the sixth rising ``fabric_clk`` edge of the reset on. Before that edge, after power-up, the flags can show any pattern.
 
 Resets
 ------
@@ -201,6 +210,7 @@ CAPTURE while a pass runs                                                rejecte
 IRQ_STATUS write of 1 in the cycle an event of that bit arrives          bit stays set
 two events in consecutive core cycles                                    both delivered
 read of a register right after a write to it                             returns the written value
+STATUS read sampled at the edge that ends a COMMAND write                 shows PENDING high
 =======================================================================  ===============================================================
 
 Scan
