@@ -141,7 +141,7 @@ An event sets its IRQ_STATUS bit, which stays set until software writes 1 to it.
 
 IRQ_MASKED returns IRQ_STATUS AND IRQ_ENABLE in bits [5:0], so you can find the interrupt that raised ``irq`` with one read. A read of it returns the AND of what reads of IRQ_STATUS and IRQ_ENABLE in the same transfer would return. A write to either register in the transfer just before is therefore seen, as it is by a read of that register. An event that arrives in the cycle in which a read is sampled can show in that read or from the next read on, in IRQ_STATUS and IRQ_MASKED alike. Bits [31:6] read as zero. A write to IRQ_MASKED is ignored and completes with OKAY and no wait state, as a write to any other read-only register does, also while PENDING is high.
 
-IRQ_MASKED is added in release 1.5 by a metal-only ECO, and the base layers of release 1.4 are unchanged. A release 1.4 part does not have it and reads zero at 0x02C, as at any unlisted address.
+Release 1.5 added IRQ_MASKED by a metal-only ECO on the base layers of release 1.4, and from release 1.6 it is part of the base layers. A release 1.4 part does not have it and reads zero at 0x02C, as at any unlisted address.
 
 AHB responses
 -------------

@@ -196,7 +196,7 @@ Commands cross from the fabric to the core by a toggle request and a toggle ackn
 
 Status returns the same way. The core collects events into a pending set and, whenever its last snapshot has been acknowledged, moves the pending set, BUSY, OPERATION, PASS_COUNT and PASS_CYCLES into a held snapshot and flips its request. The fabric takes the snapshot when it sees the change, ORs its events into IRQ_STATUS and flips the acknowledge.
 
-The register slave decodes the word address (``haddr[11:2]``) in the address phase and loads ``hrdata`` at the end of it, from the value that a read of that word returns in that cycle. IRQ_MASKED (0x02C) holds no register. Its read value is the AND of the read values of IRQ_STATUS and IRQ_ENABLE in the same cycle, so a write in the transfer before and an event arriving in that cycle reach it exactly as they reach reads of those two registers. IRQ_MASKED is added in release 1.5 by a metal-only ECO on the base layers of release 1.4, which are unchanged, so the release 1.4 database does not have it.
+The register slave decodes the word address (``haddr[11:2]``) in the address phase and loads ``hrdata`` at the end of it, from the value that a read of that word returns in that cycle. IRQ_MASKED (0x02C) holds no register. Its read value is the AND of the read values of IRQ_STATUS and IRQ_ENABLE in the same cycle, so a write in the transfer before and an event arriving in that cycle reach it exactly as they reach reads of those two registers. Release 1.5 added IRQ_MASKED by a metal-only ECO on the base layers of release 1.4, and from release 1.6 it is synthesized and placed with the rest of the slave.
 
 A core reset discards operations, commands and events in flight, and the fabric domain's CORE_RESET bit tells software so. A fabric reset leaves the core running and discards only events. The minimum reset length of 20 ns covers three core synchronizer stages, two fabric stages of the crossing and a full handshake with margin.
 
