@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=passes +seed=2",
-      "+test=saturate +seed=3",
+      "+test=saturate,full_scale +seed=3",
       "+test=visibility +seed=4",
       "+test=export_stall +seed=5",
       "+test=commands +seed=6",
