@@ -56,13 +56,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=passes +seed=2",
-      "+test=saturate +seed=3",
+      "+test=saturate,full_scale +seed=3",
       "+test=visibility +seed=4",
       "+test=export_stall +seed=5",
       "+test=commands +seed=6",
       "+test=ahb,irq_masked +seed=7",
       "+test=resets +domain=core +seed=8",
-      "+test=resets +domain=fabric +seed=9",
+      "+test=resets,fabric_command +domain=fabric +seed=9",
       "+test=resets +domain=both +seed=10",
       "+test=resets +domain=sweep_core +seed=11",
       "+test=resets +domain=sweep_fabric +seed=12"
