@@ -62,7 +62,7 @@
       "+test=commands +seed=6",
       "+test=ahb,irq_masked +seed=7",
       "+test=resets +domain=core +seed=8",
-      "+test=resets,fabric_command +domain=fabric +seed=9",
+      "+test=resets,fabric_command,held_command +domain=fabric +seed=9",
       "+test=resets +domain=both +seed=10",
       "+test=resets +domain=sweep_core +seed=11",
       "+test=resets +domain=sweep_fabric +seed=12"
