@@ -167,7 +167,7 @@ The plan's routed setup margin for release 1.3 was read against release 1.2's re
      - An endpoint at global route's +10 ps margin that moves by the planned 25 ps misses setup on the routed wires, against the aim that the routed database meets setup before repair.
      - serious
      - The aim for the largest loss from global route to routed is 10 ps, inside global route's margin. The repair stage's margin is the closed aim plus the largest net move measured outside the trees that now have copies (8.5 + 7.6 ps).
-     - ``make route-correlation`` on route-9, route-10 and route-12 (runs/route-9-correlation.txt, runs/route-10-correlation.txt, runs/route-12-correlation.txt): the largest loss is 29.5, 21.7 and 21.7 ps, so the 10 ps aim is missed (README, Release 1.3), and the repair log, which repaired to +16.6 ps on route-12
+     - ``make route-correlation`` on route-9, route-10 and route-12 (runs/route-9-correlation.txt, runs/route-10-correlation.txt, runs/route-12-correlation.txt): the largest loss is 29.5, 21.7 and 21.7 ps, so the 10 ps aim is missed (Illimani-DPD releases, Release 1.3), and the repair log, which repaired to +16.6 ps on route-12
    * - R19
      - A copy of the write select behind the bank's table gate misses CMD_INIT's first edge, and one behind the word or delta gate never loads during init.
      - serious

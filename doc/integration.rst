@@ -3,12 +3,12 @@ Illimani-DPD integration guide
 
 Illimani-DPD is handed to chip integration as one flat ASAP7 macro, ``illimani_dpd``, with a 904 ps core clock, a 2.5 ns AHB-Lite fabric clock and eight ``fakeram_256x128`` SRAM macros inside. The chip holds four copies, one for each dual-band power amplifier, and each copy's forward predistorter sits in its notch. This guide gives what you need to place, supply, clock and time the block at the top. What is seen at the ports and registers is given in the Illimani-DPD interface, and the floorplan and clocking are derived in the Illimani-DPD specification.
 
-Figures marked signoff-11 come from that sign-off run of release 1.4 (flow run route-15), which judged the closed block and its Vt recovery and gave SIGNOFF PASS for both. From release 1.5 the views describe the metal ECO on route-15's recovered block, which adds the register IRQ_MASKED on spare cells and changes only M1 to M4 and V1 to V3. Figures for the recovered block are given where they differ from the closed one, and the ECO leaves them as they are.
+Figures marked signoff-12 come from that sign-off run of release 1.6 (flow run route-16), which judged the closed block and its Vt recovery and gave SIGNOFF PASS for both. The views describe route-16's recovered block. Figures for the recovered block are given where they differ from the closed one.
 
 .. image:: images/layout.png
    :width: 600
 
-The picture shows the placed cells coloured by unit, without fill, decap and taps, and the eight macros by name. ``make picture`` draws it from the Vt-recovered DEF of route-15, with the spare cells in a colour of their own.
+The picture shows the placed cells coloured by unit, without fill, decap and taps, and the eight macros by name. ``make picture`` draws it from the Vt-recovered DEF of route-16, with the spare cells in a colour of their own.
 
 Outline and notch
 -----------------
@@ -51,7 +51,7 @@ VSS   24.68, 78.68                25, 75, 125, 175, 225
 VSS   121.88, 175.88, 229.88      25, 75
 ====  ==========================  ===========================
 
-Fed at these points, the recovered block's static drop is at most 2.02% on one rail against its limit of 3% per rail, and its power at TT on the bench's workload is 71.9 mW (signoff-11, both estimates, with the SRAM's typical view). The four copies then draw about 287 mW (estimate). The drop is judged with the specification's 4 mW per SRAM, whatever the SRAM clock gates save. The block's drop and the chip grid's drop to these points add, so the chip's part must be budgeted with the block's. Feed every copy at these points or at more of them.
+Fed at these points, the recovered block's static drop is at most 2.35% on one rail against its limit of 3% per rail, and its power at TT on the bench's workload is 71.85 mW (signoff-12, both estimates, with the SRAM's typical view). The four copies then draw about 287 mW (estimate). The drop is judged with the specification's 4 mW per SRAM, whatever the SRAM clock gates save. The block's drop and the chip grid's drop to these points add, so the chip's part must be budgeted with the block's. Feed every copy at these points or at more of them.
 
 Clocks and resets
 -----------------
@@ -63,7 +63,7 @@ Port            Function                    Period, func  Period, shift  Uncerta
 ``fabric_clk``  AHB-Lite and register file  2.5 ns        10 ns          75 ps and 8 ps
 ==============  ==========================  ============  =============  ==================================
 
-The two clocks are asynchronous to each other, and every crossing is inside the block. Each clock has its own tree inside the block, and the timing models count each tree's insertion delay into their arcs. At SS the core registers are clocked at a mean of 274.6 ps after the ``core_clk`` pin, with 71.0 ps between the earliest and the latest, and every core port register of the capture and export ports lies within 23.1 ps of that mean. The scan output of chain 6 is launched 40.6 ps before the mean by a register that the tree clocks early, which costs nothing at the 10 ns shift clock (signoff-11). The port budgets count from that arrival, so the top's core clock should reach the registers of the forward predistorter and of the feedback alignment block at about the same time.
+The two clocks are asynchronous to each other, and every crossing is inside the block. Each clock has its own tree inside the block, and the timing models count each tree's insertion delay into their arcs. At SS the core registers are clocked at a mean of 269.5 ps after the ``core_clk`` pin, with 78.6 ps between the earliest and the latest, and every core port register lies within 15.4 ps of that mean (signoff-12). The port budgets count from that arrival, so the top's core clock should reach the registers of the forward predistorter and of the feedback alignment block at about the same time.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each must be held low for at least 20 ns with both clocks running, which covers the synchronizers in both domains and a full handshake. Each goes through a synchronizer in its own domain (three stages in the core, two in the fabric), so the constraints bound the path from the reset pin to it to one period of its clock and check no hold on it. What a reset of one domain alone does is given in the Illimani-DPD interface, section Resets. While ``scan_mode`` is high the reset ports drive the resets directly.
 
@@ -89,12 +89,12 @@ In shift mode every port has 4 ns each way at the 10 ns tester clocks (constrain
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (SDFH, inverting output only), and the project's scan shift check traced 8,827 of them on nine chains on the final and on the recovered netlist of route-15. The 95 spare flip-flops are on no chain. Each scan input and scan output has a buffer of its own beside its pin. Chains 0 to 7 hold core flip-flops and are clocked by ``core_clk``, and chain 8 holds fabric flip-flops on ``fabric_clk``. Each chain stays inside one clock domain, and no chain ends on a synchronizer's first stage. In functional operation tie or drive ``scan_en`` and ``scan_mode`` low. For shift, drive both high and run both clocks at 10 ns. Each chain inverts its data an odd or even number of times. The flow's scan report (reports/scan_chains.txt in the build folder) gives each chain's length and its first and last flip-flop, and ``make scan-shift`` reports which chains invert. Each of the four copies brings its own nine chains.
+Every flip-flop is a scan flip-flop (SDFH, inverting output only), and the project's scan shift check traced 8,831 of them on nine chains on the final and on the recovered netlist of route-16. The 95 spare flip-flops are on no chain. Each scan input and scan output has a buffer of its own beside its pin. Chains 0 to 7 hold core flip-flops and are clocked by ``core_clk``, and chain 8 holds fabric flip-flops on ``fabric_clk``. Each chain stays inside one clock domain, and no chain ends on a synchronizer's first stage. In functional operation tie or drive ``scan_en`` and ``scan_mode`` low. For shift, drive both high and run both clocks at 10 ns. Each chain inverts its data an odd or even number of times. The flow's scan report (reports/scan_chains.txt in the build folder) gives each chain's length and its first and last flip-flop, and ``make scan-shift`` reports which chains invert. Each of the four copies brings its own nine chains.
 
 Views
 -----
 
-``make metal-eco-views`` builds the views from the metal ECO's database into build/flow/metal_eco_views, and ``make views`` builds the same set from the Vt-recovered database into build/flow/views. Each timing model is written in an OpenROAD session that has only its own corner loaded, so that it keeps that corner's own delays.
+``make views`` builds the views from the Vt-recovered database into build/flow/views. Each timing model is written in an OpenROAD session that has only its own corner loaded, so that it keeps that corner's own delays.
 
 ===========  ===========================  ============================================================================
 View         File                         Built from
@@ -110,7 +110,7 @@ Constraints  ``func.sdc``, ``shift.sdc``  constraints/, one file for each mode
 
 The platform's extraction rules hold a single typical corner, so there is one SPEF, and it serves SS, TT and FF alike. The timing models are written from constraints/func.sdc without its ``set_driving_cell``, because write_timing_model would count the driver into every arc and the top adds its own. They model mode ``func`` only. To time scan shift at the top, read the netlist, the SPEF and constraints/shift.sdc flat.
 
-The LEF and both timing models are committed in views/. Each carries a header comment that names its make target and script, and holds no date, host or path, so a rebuild gives the same file. Sign-off's rebuilt check compares the committed files with the ones just built, the models within 1%. After a change to the database, rebuild the ECO's views and commit them to views/.
+The LEF and both timing models are committed in views/. Each carries a header comment that names its make target and script, and holds no date, host or path, so a rebuild gives the same file. Sign-off's rebuilt check compares the committed files with the ones just built, the models within 1%. After a change to the database, rebuild the views and copy them into views/ with ``make save-views``.
 
 Four copies on the chip
 -----------------------
@@ -120,7 +120,7 @@ Every copy uses the same views. Each has its own capture port from its feedback 
 Caveats
 -------
 
-* The views are built from the metal ECO's database (``make metal-eco-views``) on route-15's recovered block. Timing figures of the closed block differ from them by at most a few picoseconds (signoff-11).
+* The views are built from route-16's recovered block (``make views``). Timing figures of the closed block differ from them by at most a few picoseconds (signoff-12).
 * ``fakeram_256x128`` has a typical view only. Its delays are derated by 10% each way and its setup and hold checks by 10%, at every corner. The timing models, the IR drop and the power therefore rest on that view in part and are estimates. No port path passes through a macro (``make views`` counts them), so the macros' view reaches the models only through their load on the clock trees.
 * The GDS holds the eight SRAMs as empty cells, because the platform has no layout for ``fakeram_256x128``. Sign-off's DRC and LVS read this GDS.
 * The four-state reset check (``make reset-xcheck``) runs on the synthesized netlist only, because Icarus 13 cannot compile the lane's RTL (a named assignment pattern and a struct member select).
@@ -130,4 +130,4 @@ Caveats
 Spare cells
 -----------
 
-From release 1.4 the block holds 95 clusters of spare cells on a grid over its rows, so that a later change of function needs new metal only (the specification's Floorplan section, Spare cells). Each cluster holds 20 RVT logic cells, a scan flip-flop and its own tie cells, with every input tied low and every output open, and every row point lies within 13.3 um of a cluster. The spares are named ``spare_<cluster>_<kind>_<index>``. They draw leakage only, and are part of the netlist that LVS compares. Release 1.5 uses 29 of them for IRQ_MASKED.
+From release 1.4 the block holds 95 clusters of spare cells on a grid over its rows, so that a later change of function needs new metal only (the specification's Floorplan section, Spare cells). Each cluster holds 20 RVT logic cells, a scan flip-flop and its own tie cells, with every input tied low and every output open, and every row point lies within 13.4 um of a cluster. The spares are named ``spare_<cluster>_<kind>_<index>``. They draw leakage only, and are part of the netlist that LVS compares. Release 1.5 used 29 of them for IRQ_MASKED. From release 1.6 the register is in the base layers, and every spare is unused.

@@ -436,3 +436,23 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0 router markers
      -
      - route-12-net-trace.rst
+   * - route-16
+     - f089441
+     - candidate of release 1.6: normalization sum in 33 bits, configuration reset after a COMMAND's data phase, IRQ_MASKED in the base RTL; to the Vt stage and views, whose LEF and Liberty were committed at aec72fa; routed before repair +6.7 ps, repair 55 cells, no SRAM clock delay
+     - +17.1
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 router markers
+     - 10,705
+     - signoff-12.rst
+   * - signoff-12
+     - route-16's build, checkout moved to aec72fa
+     - SIGNOFF PASS closed (27 passed) and Vt (29 passed, rebuilt included), every own check; skew at SS 79.0 ps and largest loss 33.0 ps miss their aims
+     - +17.1 / +15.1
+     - 0
+     - +8.6 / +10.3 (FF)
+     - 0
+     - 0
+     - 10,705
+     - signoff-12.rst

@@ -49,4 +49,4 @@ Every own check passed: scan shift through the nine chains on the final and the 
 Misses
 ------
 
-The routed slack before repair (-0.9 ps) and the largest loss from global route to routed (24.9 ps) miss their aims, as do the worst clock-pin slew at SS (58.2 ps at cap0's clock gate) and the port-register spread (40.9 ps, scan chain 6 ending on the write-select copy ``bank_write_init[2]``). The README's release 1.4 section gives each cause. lock is not applicable in a clone outside the project's workspace; ``signoff lock`` passes in the project.
+The routed slack before repair (-0.9 ps) and the largest loss from global route to routed (24.9 ps) miss their aims, as do the worst clock-pin slew at SS (58.2 ps at cap0's clock gate) and the port-register spread (40.9 ps, scan chain 6 ending on the write-select copy ``bank_write_init[2]``). The release notes' Release 1.4 section gives each cause. lock is not applicable in a clone outside the project's workspace; ``signoff lock`` passes in the project.
