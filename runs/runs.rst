@@ -456,3 +456,23 @@ One row per run that decided something. Times are at the slow corner (SS, 0.63 V
      - 0
      - 10,705
      - signoff-12.rst
+   * - route-17
+     - aec72fa
+     - release 1.6 record: one make signoff from a fresh clone; repeats route-16 exactly (vt.def, LEF, Liberty and netlist byte for byte)
+     - +17.1
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 10,705
+     - signoff-12.rst
+   * - signoff-13
+     - route-17, clean clone at aec72fa
+     - SIGNOFF PASS closed (27 passed) and Vt (29 passed, rebuilt included), every own check
+     - +17.1 / +15.1
+     - 0
+     - +8.6 / +10.3 (FF)
+     - 0
+     - 0
+     - 10,705
+     - signoff-12.rst

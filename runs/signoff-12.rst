@@ -13,7 +13,14 @@ Route-16 ran ``make final vt views`` from a fresh clone at f089441 with an empty
 
 The rebuilt check of the Vt configuration passed there because the committed views come from that same build. The record run (route-17, below) rebuilds them from a fresh clone.
 
-Route-17 is one ``make signoff`` from a fresh clone at aec72fa with an empty build folder at 12 threads, the record of release 1.6. RECORD_RESULT
+Route-17 is one ``make signoff`` from a fresh clone at aec72fa with an empty build folder at the default 12 threads, the record of release 1.6 (sign-off run signoff-13). Its flow took 122 minutes and the whole run 182 minutes, beside signoff-12's release runs::
+
+    SIGNOFF PASS illimani_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS illimani_dpd_vt: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+It repeated route-16 exactly. vt.def and the views' LEF, Liberty and netlist are byte for byte route-16's, so the rebuilt check compared the committed views with a build of their own. Every sign-off figure equals signoff-12's except the bench's simulation time (6.08 s against 5.87 s closed).
+
+Every own check passed on route-17 too, and their reports equal route-16's but for the times they print, so the reports committed under runs/ are route-16's.
 
 Results
 -------
@@ -72,5 +79,15 @@ Misses
 Two aims are missed. The largest loss from global route to routed is 33.0 ps, on the export entries' paths from ``u_bank11.word[48]``, which run from the SE arm to the export registers at the notch with 84 ps of slack at global route and 51 ps routed. Of the loss, 12.8 ps is the capture clock and 22.4 ps the data path, of which the net delays are 6.1 ps, so most of it is the cells' delay under the routed loads and slews. The release 1.4 trace found coupling on long M5 to M7 buses to be the cause of such losses (runs/route-12-net-trace.rst).
 
 The core clock skew at SS is 79.0 ps, against the aim of 71.6 ps. The earliest register is the write-select copy ``u_sequencer.bank_write_init[0]`` at 222.2 ps, which the clock stage feeds from the net of bank00's table gate, clocked early for the macro's input hold. The latest are the word registers behind ``u_bank11.u_word_gate.u_icg_clone2`` at 301.2 ps, beside bank11's macro, which is clocked late (309.1 ps). Sign-off's clock checks pass, and no fix was tried, because this release changes only the function.
+
+Release runs
+------------
+
+``signoff run --release`` ran on both configurations in route-16's build at aec72fa after signoff-12, each with an output folder of its own, beside route-17::
+
+    SIGNOFF PASS illimani_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
+
+A first pair of release runs was started beside route-17's detailed route and stopped by hand after a few minutes, because the two together left under 5 GB of memory free. The pair above was started again once the route had ended.
 
 lock is not applicable in a clone outside the project's workspace; ``signoff lock`` passes in the project.

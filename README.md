@@ -55,7 +55,19 @@ Release 1.6 mends two function faults of release 1.5 and lays the block out agai
     SIGNOFF PASS illimani_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS illimani_dpd_vt: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-The record of release 1.6 is one `make signoff` from a fresh clone at aec72fa with an empty build folder at the default 12 threads (flow run route-17, sign-off run signoff-13), which was still running when these figures were written. Every own check passed, tb/ carries the three new cases, and `signoff lock` passes. signoff/pending is empty.
+The record of release 1.6 is one `make signoff` from a fresh clone at aec72fa with an empty build folder at the default 12 threads (flow run route-17, sign-off run signoff-13). It ran every stage, `signoff run --record` on both configurations and every own check, and repeated route-16 exactly: the Vt database's DEF and the views are byte for byte the same, and every sign-off figure but the simulation time is signoff-12's:
+
+    SIGNOFF PASS illimani_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS illimani_dpd_vt: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Release 1.6 is commit aec72fa; to rebuild it, check out aec72fa in a clean clone and run `make signoff` with an empty build folder at the default 12 threads. Later commits add its records and change no flow input. Every own check passed, tb/ carries the three new cases, and `signoff lock` passes. signoff/pending is empty.
+
+After signoff-12, `signoff run --release` ran on both configurations in route-16's build at aec72fa, each with an output folder of its own (build/signoff/release_closed, build/signoff/release_vt). They ran beside the record run, whose database is the same byte for byte:
+
+    SIGNOFF PASS illimani_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
+
+Each also passed record, which compares the figures with runs/signoff.csv, and goals, which holds the power goals. lock is not applicable in a clone outside the project's workspace.
 
 - **Normalization sum at full scale.** The magnitude unit adds the two products of each part of u in carry-save form. With both feedback parts at -32768 and the gain at -2 - 2j (0x8000_8000), yI*GQ + yQ*GI is exactly +2^31, which the 32-bit sum wrapped to -2^31, so uQ saturated to -32,767 instead of +32,767 and the update took the opposite sign. Each multiplier's rows now sum to its product modulo 2^33, and the four rows, the rounding constant and the correction for the subtracted pair are added in 33 bits, which hold every sum of two products exactly. The squares of the root stage use the low 32 bits as before. The bench case `full_scale` (saturate run) feeds that sample on band A and then on band B, holds the model to the worked values first (u = (0, 32767), node 14, fraction 255), and judges nodes (15, 0) and (14, 0) of band A and (0, 15) and (0, 14) of band B by export. On release 1.5's RTL it fails: "band A I of node (15, 0) exports e020 and of node (14, 0) ffe0, 1fe0 and 0020 expected".
 - **COMMAND that ends in a fabric reset.** A COMMAND whose address phase is sampled at the first or second fabric edge after `fabric_rst_n` falls, or a held COMMAND whose PENDING falls as the reset arrives, ends after the synchronized reset has reached the slave. Its snapshot was taken from the configuration as the reset left it, so INIT and PASS ran with the reset values of STEP, GAIN_A, GAIN_B and INIT_GAIN. The slave now resets those four registers only once no COMMAND is in its data phase, one to three fabric cycles later than the rest, and the snapshot takes what software wrote. Every transfer in that window gets ERROR, so no read can see the difference. The bench cases `fabric_command` and `held_command` (fabric reset run) place the address phase at edge 1 and 2 after the fall, and sweep the fall over five offsets at two core phases around a held COMMAND's release. ERROR and OKAY are each held to the response table, and every OKAY is judged by export. On release 1.5's slave both fail: "export after the INIT sampled at edge 1 after fabric_rst_n fell: 256 beats differ from the model, first cell 0 shows 4000000040000000, 1234567812345678 expected".
@@ -79,7 +91,7 @@ The record of release 1.6 is one `make signoff` from a fresh clone at aec72fa wi
 | IRQ_MASKED | metal ECO on 29 spares (release 1.5) | in the base layers | bench test irq_masked passes: met |
 | Bench cases full_scale, fabric_command, held_command | fail on release 1.5's RTL | pass | pass: met |
 
-The figures are sign-off's except these: the routed slack before repair and the largest loss from `make route-correlation` (runs/route-16-correlation.txt), the worst clock-pin slew and the port-register spread from `make clock-tree` and `make port-skew` (runs/route-16-clock-tree.txt, runs/route-16-port-skew.txt), hold buffers from `make hold-buffers` and the stage logs, and the spares from `make spares` (runs/route-16-spares.txt). Route-16 is the candidate whose views are committed, and route-17 repeats it figure for figure (runs/signoff-12.rst).
+The figures are sign-off's except these: the routed slack before repair and the largest loss from `make route-correlation` (runs/route-16-correlation.txt), the worst clock-pin slew and the port-register spread from `make clock-tree` and `make port-skew` (runs/route-16-clock-tree.txt, runs/route-16-port-skew.txt), hold buffers from `make hold-buffers` and the stage logs, and the spares from `make spares` (runs/route-16-spares.txt). Route-16 is the candidate whose views are committed, and the record run route-17 repeats it figure for figure (runs/signoff-12.rst).
 
 The new layout meets two aims that release 1.4 missed, the routed setup before repair and the worst clock-pin slew at SS, and the port-register spread is back within its aim, since no chain ends on a write-select copy in this placement. No flow change was made for them. Two aims are missed:
 
@@ -96,7 +108,7 @@ What stays open
 - The placed cell count (76,837 with 2,185 spares) is well above the estimate of about 50,000.
 - Release 1.5 had no `make signoff` from an empty build folder at its commit, and release 1.2's rebuild from 08d3d62 was not run (doc/releases.rst).
 - The bench does not hold INIT_DONE, the first export beat or the done events to the bounds that the interface document now gives (it waits up to 160 fabric cycles for INIT_DONE). Those bounds were added to the document and not measured here.
-- `duplicates` lists the headers of the repair and touch-up stages (seven lines of the same shape), flow/eco.tcl's SRAM delay loop against flow/cts.tcl's insertion loop, and, by shape alone, the metal ECO's routing session against the detailed-route stage, its fault script's input check against the route correlation's, and its views' make rules against those of `make views`.
+- `duplicates` lists the headers of the repair and touch-up stages (seven lines of the same shape), flow/eco.tcl's SRAM delay loop against flow/cts.tcl's insertion loop, and, by shape alone, the metal ECO's routing session against the detailed-route stage, its fault script's input check against the route correlation's, and its views' make rules against those of `make views`. In the bench, the IRQ_MASKED test repeats one seven-line write-and-read sequence of the same shape.
 RTL freeze
 ----------
 
