@@ -12,7 +12,7 @@ The current release is 1.6. Earlier releases, with their records and the commits
 Targets and results
 -------------------
 
-Figures name the run that gave them (runs/runs.rst). signoff-12 judged route-16, the record of release 1.6, before (closed) and after the Vt recovery (Vt).
+Figures name the run that gave them (runs/runs.rst). signoff-12 judged route-16, the candidate of release 1.6, before (closed) and after the Vt recovery (Vt), and the record run route-17 (signoff-13) gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,14 @@ Cell leakage at SS and 100 C, read by OpenSTA in the Vt stage, fell from 1,095.2
 Release 1.6
 -----------
 
-Release 1.6 mends two function faults of release 1.5 and lays the block out again, now with IRQ_MASKED in its base layers. Its flow ran once as candidate route-16 from a fresh clone at f089441, whose LEF and Liberty views are committed at aec72fa, and signoff-12 ran the sign-off part of `make signoff` in that build at aec72fa: `signoff run --record` on both configurations, the Vt shares and every own check (runs/signoff-12.rst):
+Release 1.6 mends two function faults of release 1.5 and lays the block out again, now with IRQ_MASKED in its base layers. It makes four changes:
+
+- **Normalization sum at full scale.** The magnitude unit adds the two products of each part of u in carry-save form. With both feedback parts at -32768 and the gain at -2 - 2j (0x8000_8000), yI*GQ + yQ*GI is exactly +2^31, which the 32-bit sum wrapped to -2^31, so uQ saturated to -32,767 instead of +32,767 and the update took the opposite sign. Each multiplier's rows now sum to its product modulo 2^33, and the four rows, the rounding constant and the correction for the subtracted pair are added in 33 bits, which hold every sum of two products exactly. The squares of the root stage use the low 32 bits as before. The bench case `full_scale` (saturate run) feeds that sample on band A and then on band B, holds the model to the worked values first (u = (0, 32767), node 14, fraction 255), and judges nodes (15, 0) and (14, 0) of band A and (0, 15) and (0, 14) of band B by export. On release 1.5's RTL it fails: "band A I of node (15, 0) exports e020 and of node (14, 0) ffe0, 1fe0 and 0020 expected".
+- **COMMAND that ends in a fabric reset.** A COMMAND whose address phase is sampled at the first or second fabric edge after `fabric_rst_n` falls, or a held COMMAND whose PENDING falls as the reset arrives, ends after the synchronized reset has reached the slave. Its snapshot was taken from the configuration as the reset left it, so INIT and PASS ran with the reset values of STEP, GAIN_A, GAIN_B and INIT_GAIN. The slave now resets those four registers only once no COMMAND is in its data phase, one to three fabric cycles later than the rest, and the snapshot takes what software wrote. Every transfer in that window gets ERROR, so no read can see the difference. The bench cases `fabric_command` and `held_command` (fabric reset run) place the address phase at edge 1 and 2 after the fall, and sweep the fall over five offsets at two core phases around a held COMMAND's release. ERROR and OKAY are each held to the response table, and every OKAY is judged by export. On release 1.5's slave both fail: "export after the INIT sampled at edge 1 after fabric_rst_n fell: 256 beats differ from the model, first cell 0 shows 4000000040000000, 1234567812345678 expected".
+- **IRQ_MASKED in the base layers.** The RTL and bench patches of release 1.5 are applied to rtl/ and tb/, and the register is synthesized and placed with the rest of the slave. The metal ECO's patches, stage scripts and configuration (eco/, flow/metal_eco.tcl, flow/metal_eco_route.tcl, flow/metal_eco_def.py, mk/eco.mk, mk/metal_eco.mk, eco/illimani_dpd_eco.toml) run at commit f3b39b5. This layout no longer needs them, so they stay in the tree outside the build and CI.
+- **Interface document.** It now states the response flags under reset from power-up, the last edge of the ERROR window, the held write whose PENDING falls as the reset arrives, a STATUS read at the edge that ends a COMMAND, stopped clocks, and the bounds of INIT_DONE, the first export beat and the done events.
+
+Its flow ran once as candidate route-16 from a fresh clone at f089441, whose LEF and Liberty views are committed at aec72fa, and signoff-12 ran the sign-off part of `make signoff` in that build at aec72fa: `signoff run --record` on both configurations, the Vt shares and every own check (runs/signoff-12.rst):
 
     SIGNOFF PASS illimani_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS illimani_dpd_vt: 29 passed; not applicable: lock, antenna, levels, faults, record
@@ -68,11 +75,6 @@ After signoff-12, `signoff run --release` ran on both configurations in route-16
     SIGNOFF PASS illimani_dpd_vt: 30 passed; not applicable: lock, antenna, levels, faults
 
 Each also passed record, which compares the figures with runs/signoff.csv, and goals, which holds the power goals. lock is not applicable in a clone outside the project's workspace.
-
-- **Normalization sum at full scale.** The magnitude unit adds the two products of each part of u in carry-save form. With both feedback parts at -32768 and the gain at -2 - 2j (0x8000_8000), yI*GQ + yQ*GI is exactly +2^31, which the 32-bit sum wrapped to -2^31, so uQ saturated to -32,767 instead of +32,767 and the update took the opposite sign. Each multiplier's rows now sum to its product modulo 2^33, and the four rows, the rounding constant and the correction for the subtracted pair are added in 33 bits, which hold every sum of two products exactly. The squares of the root stage use the low 32 bits as before. The bench case `full_scale` (saturate run) feeds that sample on band A and then on band B, holds the model to the worked values first (u = (0, 32767), node 14, fraction 255), and judges nodes (15, 0) and (14, 0) of band A and (0, 15) and (0, 14) of band B by export. On release 1.5's RTL it fails: "band A I of node (15, 0) exports e020 and of node (14, 0) ffe0, 1fe0 and 0020 expected".
-- **COMMAND that ends in a fabric reset.** A COMMAND whose address phase is sampled at the first or second fabric edge after `fabric_rst_n` falls, or a held COMMAND whose PENDING falls as the reset arrives, ends after the synchronized reset has reached the slave. Its snapshot was taken from the configuration as the reset left it, so INIT and PASS ran with the reset values of STEP, GAIN_A, GAIN_B and INIT_GAIN. The slave now resets those four registers only once no COMMAND is in its data phase, one to three fabric cycles later than the rest, and the snapshot takes what software wrote. Every transfer in that window gets ERROR, so no read can see the difference. The bench cases `fabric_command` and `held_command` (fabric reset run) place the address phase at edge 1 and 2 after the fall, and sweep the fall over five offsets at two core phases around a held COMMAND's release. ERROR and OKAY are each held to the response table, and every OKAY is judged by export. On release 1.5's slave both fail: "export after the INIT sampled at edge 1 after fabric_rst_n fell: 256 beats differ from the model, first cell 0 shows 4000000040000000, 1234567812345678 expected".
-- **IRQ_MASKED in the base layers.** The RTL and bench patches of release 1.5 are applied to rtl/ and tb/, and the register is synthesized and placed with the rest of the slave. The metal ECO's patches, stage scripts and configuration (eco/, flow/metal_eco.tcl, flow/metal_eco_route.tcl, flow/metal_eco_def.py, mk/eco.mk, mk/metal_eco.mk, eco/illimani_dpd_eco.toml) run at commit f3b39b5. This layout no longer needs them, so they stay in the tree outside the build and CI.
-- **Interface document.** It now states the response flags under reset from power-up, the last edge of the ERROR window, the held write whose PENDING falls as the reset arrives, a STATUS read at the edge that ends a COMMAND, stopped clocks, and the bounds of INIT_DONE, the first export beat and the done events.
 
 | Figure | Release 1.4 and 1.5 (signoff-11, route-15) | Release 1.6 (signoff-12, route-16) | Aim |
 |---|---|---|---|
